@@ -139,9 +139,11 @@ Second review
    * - S5
      - One layer per tile visit reaches only 256/(256+32) = 89% of the peak.
      - serious
-     - The load of a pending OPEN is requested before its slot is free. With OPEN one tile ahead
-       the request can still go out only when OPEN C arrives, so the latency is hidden only in part.
-     - Bench ``one_layer`` (sustained rate 94.6%, under 95%). Still open and listed.
+     - The load of a pending OPEN is requested before its slot is free, and a plain OPEN takes
+       the pending place from the input stage, ten clocks before RD, when no other tile command
+       is ahead of it.
+     - Bench ``one_layer`` (95.5% of the peak quad rate, with the quads of each tile shuffled
+       and in raster order); handover rate model; pipeline model.
    * - S6
      - ``stat_flush_done`` pulses while store beats still wait in L2's input buffer, and a texture
        read through another port returns old pixels.

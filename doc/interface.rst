@@ -448,6 +448,13 @@ which case it starts on the slot that the pipeline is not rendering into. A comm
 the pending place full waits at the read stage (``stat_stall_tile``). A FLUSH becomes pending the
 same way and blocks later tile commands until it is done.
 
+An OPEN can also become pending while it is still in the input stage, ahead of the quads that
+were accepted before it. This happens when its bank is committed, the pending place is empty, its
+tile is neither held nor pending, and no other OPEN, OPEN_CLEAR or FLUSH is between the input
+stage and the read stage. The OPEN then passes the read stage with no further effect, as an OPEN
+of a held or pending tile does. OPEN_CLEAR and FLUSH become pending only at the read stage,
+because they act on what the quads before them wrote.
+
 The load of a pending OPEN is requested as soon as its tile is held nowhere and no store of it is
 under way, ahead of any store beats of the slot that it will reuse, so L2 latency is hidden
 behind the store. The running transfer's own load request always goes before it. Load beats are
@@ -662,13 +669,14 @@ draw must still end with END_DRAW before the bank takes writes.
 Sustained rate
 ==============
 
-The sustained rate is the number of words (quads and commands) accepted per clock, as a percent
-of one word per clock, from the first word accepted after the first pixel quad has retired to the
-last word of the stream. The window leaves out only the cold start, the first tile's load, which
-no stream can hide. On the sustained workload (conflict-free quads, two layers per tile visit,
-OPEN one tile ahead, L2 latency 32 clocks, request credits back after 2 clocks) it must reach 95%.
-With one layer per tile visit it must stay at or above 90%. The rate over the whole stream is
-reported beside each figure.
+The sustained rate is the number of quads accepted per clock, as a percent of the peak of one
+quad per clock (one per two clocks with ``LANES = 2``), from the first word accepted after the
+first pixel quad has retired to the last word of the stream. Commands take a word each and are
+not counted. The window leaves out only the cold start, the first tile's load, which no stream
+can hide. On a conflict-free stream with OPEN one tile ahead, an L2 latency of 32 clocks and
+request credits back after 2 clocks, it must reach 95% both with two layers per tile visit (the
+sustained workload) and with one. The rate over the whole stream is reported beside each
+figure.
 
 Scan
 ====

@@ -127,8 +127,11 @@ A clear writes the bank's clear values the same way. The engine copies the surfa
 clear values of the bank when it accepts the command, so a later bank write cannot reach a
 running transfer.
 
-The load of a pending OPEN is requested as soon as its tile is held nowhere and not being
-stored, ahead of the store beats of the slot that it will reuse. Its data waits in L2 and in the
+A plain OPEN can take the pending place while it is still in IN, ten clocks before it reaches
+RD, when the place is empty, its tile is held nowhere and no other tile command is in F1 to RD.
+Tile commands then still take effect in stream order, and the OPEN passes RD as a no-op. The load
+of a pending OPEN is requested as soon as its tile is held nowhere and not being stored, ahead of
+the store beats of the slot that it will reuse. Its data waits in L2 and in the
 eight-entry response buffer, held back by the response credits, until the store has passed. A
 tile change then costs the store time of about 256 clocks, which overlaps the next tile's
 rendering, plus a handover of a few clocks. A load of the tile that is being stored is requested
@@ -141,9 +144,40 @@ With two slots, each tile visit moves one tile out and one in, 256 beats each wa
 per clock. With one layer per tile visit (256 quads) the pipeline renders for 256 clocks while
 the engine stores the previous tile and loads the next, so the rate is bound by the handover
 cost only, about 256 / (256 + handover). With two layers (512 quads) the engine has twice the
-time it needs. The specification defines the sustained workload as conflict-free quads with two
-layers per tile visit, OPEN one tile ahead and an L2 latency of 32 clocks, and reports the
-one-layer rate beside it. The goal is 95% of one quad per clock on the sustained workload.
+time it needs. The goal is 95% of the peak quad rate for both, with OPEN one tile ahead and an
+L2 latency of 32 clocks.
+
+The one-layer case is the hard one. With OPEN one tile ahead, the OPEN of tile n+2 follows the
+last quad of tile n, and its load goes into the slot of tile n, behind that tile's store. When
+the OPEN was taken at RD, the load request left only as tile n+1 swapped in, so the load ended
+about one L2 latency after the store, and the first quad of tile n+2 waited for it. That tile's
+wait let the next OPEN's request leave early, so every other tile waited about 35 clocks and the
+others about 5, which gave 94.1% of peak. Taking the OPEN at IN sends the request ten clocks
+sooner. The clock-level model of the handover (``model/handover_rate.py``) compared three ways
+before the RTL changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Handover
+     - One layer, model
+     - Note
+   * - OPEN taken at RD
+     - 94.1%
+     - the bench measured 94.2% (quads only)
+   * - OPEN taken at IN
+     - 95.4%
+     - built; the bench measures 95.5%
+   * - A quad renders into a loading tile once its row pair is loaded
+     - 85.5%, 51% in raster order
+     - the load shares the slot's write ports with WR, which never stalls, so it starves
+   * - OPEN two tiles ahead, two pending places
+     - 98.4%
+     - changes the integration rule for the rasterizer; kept in reserve
+
+The model's figures come from ``python3 model/handover_rate.py``, over the bench's window and its
+eight-tile stream. The bench's one-layer run renders the same tiles twice, with the quads of each
+tile shuffled and then in raster order, and the rate is the same for both.
 
 Configuration
 =============

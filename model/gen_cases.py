@@ -187,8 +187,10 @@ class CaseBuilder:
                     dict(self.l2_init), final_image(self.l2_init, self.ring, stream))
 
 
-def layered_order(rng, layers):
+def layered_order(rng, layers, raster=False):
     """Tile positions, every one once per layer, none repeating within five quads."""
+    if raster:
+        return TILE_POSITIONS * layers
     order = []
     for _ in range(layers):
         while True:
@@ -200,13 +202,13 @@ def layered_order(rng, layers):
     return order
 
 
-def tile_visits(build, visits, layers):
+def tile_visits(build, visits, layers, raster=False):
     """Render (bank, tile) visits with OPEN one tile ahead, ending each draw."""
     build.open(*visits[0])
     for index, (bank, tile) in enumerate(visits):
         if index + 1 < len(visits):
             build.open(*visits[index + 1])
-        for x, y in layered_order(build.random, layers):
+        for x, y in layered_order(build.random, layers, raster):
             build.quad(bank, tile, x, y)
         if index + 1 == len(visits) or visits[index + 1][0] != bank:
             build.end_draw(bank)
@@ -214,7 +216,7 @@ def tile_visits(build, visits, layers):
 
 # cases
 
-def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE):
+def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE, raster=False):
     build = CaseBuilder(seed, flags=flags)
     surface = 0x45
     tiles = [tile_at(10 + k % 4, 3 + k // 4) for k in range(tile_count)]
@@ -230,13 +232,17 @@ def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE):
     build.guard(surface ^ 1, tiles[0])
 
     visits = [(0, tile) for tile in tiles[:split]] + [(1, tile) for tile in tiles[split:]]
-    tile_visits(build, visits, layers)
+    tile_visits(build, visits, layers, raster)
     build.flush()
     return build.finish()
 
 
 def case_one_layer():
     return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER)
+
+
+def case_one_layer_raster():
+    return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER, raster=True)
 
 
 def case_conflict():
@@ -661,6 +667,7 @@ def case_rst_post():
 CASES = {
     "workload": case_workload,
     "one_layer": case_one_layer,
+    "one_layer_raster": case_one_layer_raster,
     "conflict": case_conflict,
     "evict_store": case_evict_store,
     "bank_pause": case_bank_pause,

@@ -102,6 +102,11 @@ module rop #(
   logic [LANES*24-1:0] rd_z;
   logic [LANES-1:0]    rd_alpha_pass;
 
+  logic                in_open;
+  logic                in_bank;
+  logic [11:0]         in_tile;
+  logic                commands_ahead;
+
   rop_front #(
     .LANES(LANES)
   ) u_front (
@@ -117,6 +122,10 @@ module rop #(
     .end_draw_enter(end_draw_enter),
     .end_draw_enter_bank(end_draw_enter_bank),
     .stall(stall),
+    .in_open(in_open),
+    .in_bank(in_bank),
+    .in_tile(in_tile),
+    .commands_ahead(commands_ahead),
     .rd_valid(rd_valid),
     .rd_kind(rd_kind),
     .rd_bank(rd_bank),
@@ -235,6 +244,10 @@ module rop #(
     .test_en(test_en),
     .cfg0(cfg0),
     .cfg1(cfg1),
+    .in_open(in_open),
+    .in_bank(in_bank),
+    .in_tile(in_tile),
+    .commands_ahead(commands_ahead),
     .rd_valid(rd_valid),
     .rd_kind(rd_kind),
     .rd_bank(rd_bank),

@@ -24,6 +24,10 @@ module rop_front #(
   output logic                    end_draw_enter,
   output logic                    end_draw_enter_bank,
   input  logic                    stall,
+  output logic                    in_open,
+  output logic                    in_bank,
+  output logic [11:0]             in_tile,
+  output logic                    commands_ahead,
   output logic                    rd_valid,
   output logic [2:0]              rd_kind,
   output logic                    rd_bank,
@@ -45,6 +49,8 @@ module rop_front #(
   import rop_pkg::KIND_END_DRAW;
   import rop_pkg::KIND_FLUSH;
   import rop_pkg::KIND_LSB;
+  import rop_pkg::KIND_OPEN;
+  import rop_pkg::KIND_OPEN_CLEAR;
   import rop_pkg::KIND_QUAD;
   import rop_pkg::KIND_RESERVED_MIN;
   import rop_pkg::QX_LSB;
@@ -195,6 +201,19 @@ module rop_front #(
     assign stage_valid[s] = valid;
     assign stage[s] = value;
   end
+
+  // OPEN at IN and tile commands from F1 to RD, for the early take of an OPEN
+  logic [STAGES:1] stage_command;
+
+  for (genvar s = 1; s <= STAGES; s++) begin : g_command
+    assign stage_command[s] = stage_valid[s] && (stage[s].kind == KIND_OPEN
+                              || stage[s].kind == KIND_OPEN_CLEAR || stage[s].kind == KIND_FLUSH);
+  end
+
+  assign in_open = head_send && (head_kind == KIND_OPEN);
+  assign in_bank = head_bank;
+  assign in_tile = {head[QY_LSB + 4 +: 6], head[QX_LSB + 4 +: 6]};
+  assign commands_ahead = |stage_command;
 
   assign rd_valid = stage_valid[STAGES];
   assign rd_kind = stage[STAGES].kind;

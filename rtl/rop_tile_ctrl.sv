@@ -2,7 +2,8 @@
 // A quad at RD uses the slot that holds its tile once that slot is READY, and a swap of the
 // render slot never stalls RD. OPEN, OPEN_CLEAR, FLUSH and the implicit open of a quad wait
 // in the pending place until the engine is idle and a slot can be reused, and then become
-// an engine job on that slot.
+// an engine job on that slot. A plain OPEN can take the pending place from IN already, ahead
+// of the quads before it, so that its early load leaves ten clocks sooner.
 module rop_tile_ctrl
   import rop_pkg::*;
 (
@@ -10,6 +11,12 @@ module rop_tile_ctrl
   input  logic         rst,
   input  bank_cfg_t    cfg0,
   input  bank_cfg_t    cfg1,
+
+  // input stage
+  input  logic         in_open,
+  input  logic         in_bank,
+  input  logic [11:0]  in_tile,
+  input  logic         commands_ahead,
 
   // read stage
   input  logic         rd_valid,
@@ -138,6 +145,15 @@ module rop_tile_ctrl
   assign take_clear = rd_fire & is_clear;
   assign take_flush = rd_fire & is_flush;
 
+  // OPEN taken at IN
+  // Only with no other tile command from F1 to RD, so tile commands still take effect in
+  // stream order. The OPEN then finds its tile pending or held at RD and has no effect there.
+  logic in_hit;
+  logic take_early;
+
+  assign in_hit = (slot_held[0] & (slot_tag[0] == in_tile)) | (slot_held[1] & (slot_tag[1] == in_tile));
+  assign take_early = in_open & ~commands_ahead & ~pend_valid & ~in_hit & ~implicit_open;
+
   // RD is held behind the pending command, so it must start even on a tile not rendered yet
   logic rd_behind;
 
@@ -240,7 +256,7 @@ module rop_tile_ctrl
         pend_valid <= 1'b0;
         pend_load_sent <= 1'b0;
         pend_tile_valid <= 1'b0;
-      end else if (take_open) begin
+      end else if (take_open | take_early) begin
         pend_valid <= 1'b1;
         pend_kind <= PEND_OPEN;
         pend_load_sent <= 1'b0;
@@ -265,6 +281,9 @@ module rop_tile_ctrl
       pend_tile <= rd_tile;
       pend_surface <= rd_surface;
       pend_clear <= rd_clear;
+    end else if (take_early) begin
+      pend_tile <= in_tile;
+      pend_surface <= in_bank ? cfg1.surface : cfg0.surface;
     end
   end
 
@@ -348,6 +367,9 @@ module rop_tile_ctrl
     else $error("rop_tile_ctrl: pending tile flag out of step");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) rd_fire |-> ~rd_tile_wait)
     else $error("rop_tile_ctrl: RD moved on while the tile buffer held it");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   take_early |-> ~(take_open | take_clear | take_flush))
+    else $error("rop_tile_ctrl: OPEN taken at IN and at RD in one cycle");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) hit != 2'b11)
     else $error("rop_tile_ctrl: one tile held in both slots");
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
