@@ -517,8 +517,37 @@ def case_modes():
                        tuple(depth() for _ in range(4)),
                        tuple(texel() for _ in range(4)))
         build.end_draw(bank)
+
+    fog_distance_steps(build, bank=draw_count % 2, surface=halves[1][0], tile=halves[1][1][0])
     build.flush()
     return build.finish()
+
+
+def fog_distance_steps(build, bank, surface, tile):
+    """One draw whose pixels sit one depth step below a carry in the fog distance.
+
+    With every range factor at 0x80 the distance is z >> 16, and one more step of z[23:8]
+    carries into it. Each color is drawn until the model gives another result one step
+    up, so a distance that is one too large shows in the stored color.
+    """
+    rng = build.random
+    settings = dict(fog_en=1, fog_density=0xFFFF, fog_color=rng.getrandbits(24), surface=surface,
+                    **{f"range{k}": 0x80 for k in range(9)})
+    build.configure(bank, **settings)
+    state = decode_state(pack_registers(settings))
+
+    for x, y in rng.sample(TILE_POSITIONS, 16):
+        colors, depths = [], []
+        for pixel in range(4):
+            z = (rng.randrange(1, 256) << 16) | 0xFF00 | rng.getrandbits(8)
+            pixel_x = 2 * (tile_origin(tile)[0] + x) + (pixel & 1)
+            color = rng.getrandbits(32)
+            while apply_fog(state, color, pixel_x, z) == apply_fog(state, color, pixel_x, z + 0x100):
+                color = rng.getrandbits(32)
+            colors.append(color)
+            depths.append(z)
+        build.quad(bank, tile, x, y, 0xF, tuple(colors), tuple(depths))
+    build.end_draw(bank)
 
 
 def case_commands():
