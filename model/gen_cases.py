@@ -9,16 +9,17 @@ from pathlib import Path
 
 from rop_model import (
     BANK_REGISTERS, FIELDS, FOG_EXP, FUNC_GREATER, FUNC_LEQUAL, FUNC_LESS, KIND_END_DRAW, KIND_FLUSH,
-    KIND_OPEN, KIND_OPEN_CLEAR, KIND_QUAD, RECORD_BEATS, REG_COMMIT, REG_FIFO_LEVEL, STENCIL_DECR_WRAP,
-    STENCIL_INCR_WRAP, Case, TileRecord, apply_fog, beat_address, blend, check_case, decode_state, div255,
-    encode_quad, final_image, fog_factor, pack_registers, reset_registers, ring_header, source_depth,
-    tile_origin, write_case,
+    KIND_OPEN, KIND_OPEN_CLEAR, KIND_QUAD, RECORD_BEATS, REG_COMMIT, REG_FIFO_LEVEL, REG_SURFACE,
+    STENCIL_DECR_WRAP, STENCIL_INCR_WRAP, Case, TileRecord, apply_fog, beat_address, blend, check_case,
+    decode_state, div255, encode_quad, field, final_image, fog_factor, pack_registers, reset_registers,
+    ring_header, source_depth, tile_origin, write_case,
 )
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 FLAG_RATE = 1
 FLAG_ONE_LAYER = 2
+FLAG_LOAD_ORDER = 4  # loads.hex lists every load request of the stream, in order
 
 EDGE_ALPHAS = (0, 1, 127, 128, 254, 255)
 TILE_POSITIONS = [(x, y) for y in range(16) for x in range(16)]
@@ -105,6 +106,7 @@ class CaseBuilder:
         self.banks = [reset_registers(), reset_registers()]
         self.idle = 0
         self.command_noise = False
+        self.loads = [] if flags & FLAG_LOAD_ORDER else None
 
     # register ring
     def write(self, bank, register, value):
@@ -140,8 +142,12 @@ class CaseBuilder:
         else:
             self.emit(encode_quad(kind, bank, qx, qy))
 
-    def open(self, bank, tile):
+    def open(self, bank, tile, loads=True):
+        """OPEN, listed as a load with FLAG_LOAD_ORDER unless loads is False (an OPEN without effect)."""
         self.command(KIND_OPEN, bank, tile)
+        if loads and self.loads is not None:
+            surface = field(self.banks[bank][REG_SURFACE], 0, 7)
+            self.loads.append(beat_address(surface, tile, 0))
 
     def open_clear(self, bank, tile):
         self.command(KIND_OPEN_CLEAR, bank, tile)
@@ -184,7 +190,7 @@ class CaseBuilder:
             raise ValueError("idle cycles after the last entry")
         stream = [word for _, word in self.stream]
         return Case(self.latency, self.credit_delay, self.flags, self.stream, self.ring,
-                    dict(self.l2_init), final_image(self.l2_init, self.ring, stream))
+                    dict(self.l2_init), final_image(self.l2_init, self.ring, stream), self.loads)
 
 
 def layered_order(rng, layers):
@@ -214,7 +220,7 @@ def tile_visits(build, visits, layers):
 
 # cases
 
-def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE):
+def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE | FLAG_LOAD_ORDER):
     build = CaseBuilder(seed, flags=flags)
     surface = 0x45
     tiles = [tile_at(10 + k % 4, 3 + k // 4) for k in range(tile_count)]
@@ -236,7 +242,7 @@ def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE):
 
 
 def case_one_layer():
-    return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER)
+    return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER | FLAG_LOAD_ORDER)
 
 
 def case_conflict():
@@ -630,14 +636,16 @@ def case_commands():
 
 
 def case_credits():
-    build = CaseBuilder(809, latency=60, credit_delay=12)
+    build = CaseBuilder(809, latency=60, credit_delay=12, flags=FLAG_LOAD_ORDER)
     surface = 0x51
     tiles = [tile_at(50 + k, 50) for k in range(5)]
     for tile in tiles:
         build.fill_tile(surface, tile)
-    build.configure(0, surface=surface, blend_en=1, fog_en=1, fog_mode=1, fog_density=0x2800,
-                    fog_color=0x204060, depth_func=FUNC_LESS, depth_write=1,
-                    clear_color=0x7F0000FF, clear_depth=0x00800000)
+    state = dict(surface=surface, blend_en=1, fog_en=1, fog_mode=1, fog_density=0x2800,
+                 fog_color=0x204060, depth_func=FUNC_LESS, depth_write=1,
+                 clear_color=0x7F0000FF, clear_depth=0x00800000)
+    build.configure(0, **state)
+    build.configure(1, **state)
 
     build.open(0, tiles[0])
     for index, tile in enumerate(tiles):
@@ -649,6 +657,34 @@ def case_credits():
         for x, y in layered_order(build.random, 1):
             build.quad(0, tile, x, y)
     build.end_draw(0)
+    build.flush()
+
+    p, q, r, cleared, d, unused = (tile_at(50 + k, 51) for k in range(6))
+    for tile in (p, q, r, d):
+        build.fill_tile(surface, tile)
+
+    def quads(tile, count):
+        for x, y in build.random.sample(TILE_POSITIONS, count):
+            build.quad(1, tile, x, y)
+
+    # While OPEN R waits for a slot, with P and Q loaded and not rendered, a second OPEN of R,
+    # a quad without coverage and a reserved word pass it and evict nothing. Q stays too while
+    # the stream pauses after P's quads with no quad of Q at the read stage.
+    build.open(1, p)
+    build.open(1, q)
+    build.open(1, r)
+    build.open(1, r, loads=False)
+    x, y = build.random.choice(TILE_POSITIONS)
+    build.quad(1, unused, x, y, cover=0)
+    qx, qy = tile_origin(unused)
+    build.emit(encode_quad(5, 1, qx + x, qy + y, 0xF, build.random_colors(), build.random_depths(),
+                           build.random_depths()))
+    quads(p, 64)
+    build.pause(600)
+    quads(q, 64)
+    quads(r, 64)
+
+    build.end_draw(1)
     build.flush()
     return build.finish()
 

@@ -596,6 +596,7 @@ class Case:
     ring: list
     l2_init: dict
     l2_final: dict = None
+    loads: list = None
 
 
 def read_hex(path, digits):
@@ -627,6 +628,7 @@ def read_case(directory):
     ring = read_hex(directory / "ring.hex", 16)
     l2_init = read_hex(directory / "l2_init.hex", 72)
     l2_final = read_hex(directory / "l2_final.hex", 72)
+    loads = read_hex(directory / "loads.hex", 8) if (directory / "loads.hex").exists() else None
     for name, count, values in (("quads", meta[0], quads), ("ring", meta[1], ring),
                                 ("l2_init", meta[2], l2_init), ("l2_final", meta[3], l2_final)):
         if count != len(values):
@@ -639,6 +641,7 @@ def read_case(directory):
         ring=[(value >> 32, value & 0xFFFFFFFF) for value in ring],
         l2_init=beat_map(directory / "l2_init.hex", l2_init),
         l2_final=beat_map(directory / "l2_final.hex", l2_final),
+        loads=loads,
     )
 
 
@@ -659,6 +662,8 @@ def write_case(directory, case):
                                                  for address, data in sorted(case.l2_init.items())))
     (directory / "l2_final.hex").write_text(lines(f"{address:08x}{data:064x}"
                                                   for address, data in sorted(case.l2_final.items())))
+    if case.loads is not None:
+        (directory / "loads.hex").write_text(lines(f"{address:08x}" for address in case.loads))
 
 
 def check_case(directory):
