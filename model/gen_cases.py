@@ -636,7 +636,7 @@ def case_commands():
 
 
 def case_credits():
-    build = CaseBuilder(809, latency=60, credit_delay=12, flags=FLAG_LOAD_ORDER)
+    build = CaseBuilder(809, latency=60, credit_delay=40, flags=FLAG_LOAD_ORDER)
     surface = 0x51
     tiles = [tile_at(50 + k, 50) for k in range(5)]
     for tile in tiles:
@@ -684,6 +684,20 @@ def case_credits():
     quads(q, 64)
     quads(r, 64)
 
+    # OPEN of R while an OPEN_CLEAR stores it, and OPEN D right behind. With credits back
+    # after 40 clocks the store runs in bursts of eight, so no credit is left as it ends. R's
+    # transfer then starts with its load unsent, D's early load waits for the same credit,
+    # and R's load must go first. The four quads of Q hold OPEN R back until the clear job
+    # has started, since R is still held before that and the OPEN would have no effect.
+    quads(q, 16)
+    build.open_clear(1, cleared)
+    quads(q, 4)
+    build.open(1, r)
+    x, y = build.random.choice(TILE_POSITIONS)
+    build.quad(1, cleared, x, y)
+    build.open(1, d)
+    quads(r, 64)
+    quads(d, 64)
     build.end_draw(1)
     build.flush()
     return build.finish()
