@@ -27,7 +27,10 @@ First review
      - The load of another tile is requested ahead of the evicted tile's store beats and written
        behind the store's read pointer. The sustained workload is defined with two layers per tile
        visit, and the one-layer rate is reported beside it.
-     - Bench ``workload`` (sustained rate, must reach 95%) and ``one_layer``; link model.
+     - Bench ``workload`` (sustained rate, must reach 95%) and ``one_layer``; link model. Bench
+       ``credits`` checks that the load of a running transfer goes ahead of the early load of the
+       pending OPEN when both wait for one credit (counterexample C1 of the link model), and all
+       three check every load request against the OPENs of their stream.
    * - R2
      - A draw pauses for 13 or more clocks with no quad of its bank in flight, a pending write to
        that bank applies, and the rest of the draw runs with the next draw's state.
@@ -136,6 +139,9 @@ Second review
      - One pending tile command, which quads may pass. It never evicts a loaded tile that has not
        been rendered, unless the read stage waits behind it.
      - Bench ``workload``, ``one_layer`` and ``commands`` (three tiles ahead); pipeline model.
+       Bench ``credits``: an OPEN waits with both slots loaded and not rendered while a second
+       OPEN of its tile, a quad without coverage, a reserved word and a pause pass it, and no
+       load beyond those of the OPENs may follow.
    * - S5
      - One layer per tile visit reaches only 256/(256+32) = 89% of the peak.
      - serious
@@ -149,3 +155,53 @@ Second review
      - The pulse waits until every request credit has come back, and L2 returns a store beat's
        credit only once the beat is visible to every client (integration rule).
      - Bench ``credits`` and ``commands`` (flush completion against returned credits).
+
+Mutants
+=======
+
+The sign-off's mutant check draws 30 mutants over the RTL and 20 more in control logic. In the
+mutant run of r11, 2 and 3 of them survived. The table gives the test that now catches each,
+or the reason that none can. With these tests, the function checks of the sign-off (``make
+bench``) caught 30 of 30 and 19 of 20, and the bench runs reached 99.5% of the RTL's lines
+and 98.9% of its branches, against 98.8% and 98.2% in r11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Mutant
+     - Effect
+     - Answer
+   * - ``rop_mul16``, final add, bit 7 of the shifted high product set (distance multiply of
+       lane 2)
+     - Adds 128 to the distance product. The distance changes only where the low 15 bits of the
+       product lie within 128 of a carry, which random depths almost never reach.
+     - Bench ``modes`` catches it (16 beats differ). Its last draw sets every range factor to
+       0x80, so the distance is ``z >> 16``, gives each pixel ``z[15:8] = 0xFF`` and takes
+       colors that the model shows change one distance step up.
+   * - ``rop_tile_ctrl``, ``needs_place`` with ``is_open`` stuck at 1
+     - An END_DRAW, a reserved word or a quad without coverage whose tile is neither held nor
+       pending waits for the pending place. The read stage is then behind the pending command,
+       which evicts a loaded tile that was not rendered.
+     - Bench ``credits`` catches it by the extra load requests (11 against the 9 that the case
+       lists).
+   * - ``rop_tile_ctrl``, ``needs_place`` with ``~pend_match`` stuck at 1
+     - A second OPEN of the pending tile waits for the pending place and forces the same
+       eviction.
+     - Bench ``credits``, as above.
+   * - ``rop_tile_ctrl``, ``empty`` with ``slot_valid[1]`` stuck at 0
+     - Slot 1 counts as empty, so a pending command evicts its loaded tile as soon as no quad
+       of that tile is at the read stage.
+     - Bench ``credits``, as above. The pause after the quads of P leaves Q loaded in slot 1
+       with none of its quads at the read stage.
+   * - ``rop_ring_node``, ``data_word`` with ``first_valid`` stuck at 1
+     - A header with no data word in the next ``ring_clk`` cycle writes the FIFO and the
+       register copy, with the header as data.
+     - Not caught. As far as we can see from the RTL, no input that the interface allows tells
+       it from the design. Packets are two words on consecutive cycles, so only a packet cut by
+       ``ring_rst_n`` leaves a lone header. That reset holds the FIFO's read side (synchronized
+       to ``clk``) in reset before the write can reach it, then empties the FIFO and clears the
+       copies. A probe of the ``rst_ring`` run with the reset placed between the header and the
+       data word (not kept in the bench) reached a lone header with the node out of reset, and
+       the run still passed with this mutant. The sign-off's proof leaves the ring input free,
+       so it keeps the mutant as a survivor.
