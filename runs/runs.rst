@@ -146,3 +146,12 @@ decided something.
      - 0
      - 0
      - SIGNOFF PASS, the figures of r11; views one corner a session
+   * - r13
+     - d367892
+     - finish (R/C study, overflow stop lifted)
+     - +45.6 (flow)
+     - 0
+     - +5.3 (flow)
+     - 3 gcell edges
+     - 0
+     - global-route layer capacities tried, not kept; R/C correlation 7 misses
