@@ -48,10 +48,16 @@ inverters = ["CKINVDCx5p33_ASAP7_75t_L", "CKINVDCx8_ASAP7_75t_L", "CKINVDCx12_AS
 root_buffer = "BUFx24_ASAP7_75t_L"
 gates = ["ICGx1_ASAP7_75t_L", "ICGx2_ASAP7_75t_L", "ICGx4_ASAP7_75t_L"]
 
-# Cells that hold repair may add. The HB delay cells stay barred from logic, and are named
-# here because about 2,300 macro inputs need 55 ps of hold at every corner.
+[clock.reasons]
+buffers = "The tree builder takes these buffers. BUFx16f and BUFx24 also drive the macro clock branch, and BUFx4 the delay stages ahead of the register tree."
+inverters = "Listed with the tree's LVT cells, but the tree builder is given the buffers alone, so the flow places none of these."
+root_buffer = "The largest LVT buffer drives the root of each register tree, which fans out over the whole core."
+gates = "The RTL instantiates ICGx1 behind the wrapper rop_clock_gate. ICG* is barred from mapping, so no other gate enters the netlist."
+
+# Cells that hold repair may add, in RVT
 [hold]
 buffers = ["BUFx2_ASAP7_75t_R", "HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R"]
+reason = "Hold repair frees these cells for its own step and bars them again after it. The HB delay cells are named because about 2,300 macro inputs need 55 ps of hold at every corner."
 
 [physical]
 tap = "TAPCELL_ASAP7_75t_L"
@@ -59,6 +65,10 @@ fillers = ["FILLERxp5_ASAP7_75t_L", "FILLER_ASAP7_75t_L"]
 decaps = ["DECAPx10_ASAP7_75t_L", "DECAPx6_ASAP7_75t_L", "DECAPx4_ASAP7_75t_L", "DECAPx2_ASAP7_75t_L", "DECAPx1_ASAP7_75t_L"]
 tie_high = ["TIEHIx1_ASAP7_75t_L", "H"]
 tie_low = ["TIELOx1_ASAP7_75t_L", "L"]
+
+[physical.reasons]
+tap = "Placed as the end cap of every row and every 25 um along the rows, to tie the wells."
+fillers = "Fill the gaps that remain in the rows at the end. FILLERxp5 is one site wide and FILLER two. The finishing stage adds their RVT and SLVT twins, because each threshold flavour has its own implant layer and a gap takes the flavour of its neighbour."
 
 # Layer RC fit. Each layer's unit capacitance is fitted to the kit's extraction rules over a set
 # of simple patterns: a wire with a neighbour on each side, at each spacing of the rules, over and
