@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth early equiv bench ci signoff clean FORCE
+.PHONY: all tech synth early equiv bench ci signoff docs-tables clean FORCE
 
 PYTHON ?= python3
 LANES ?= 4
@@ -89,6 +89,13 @@ ci: bench synth place equiv early
 signoff: synth place equiv gds views picture
 	status=0; $(call signoff_cmd,--out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
+
+# tables of the hand-off and flow documents, from one run's build
+# RUN names the run. COMMIT is needed when the build is not of HEAD, and DOCS_ARGS passes the
+# generator's other options.
+docs-tables:
+	@test -n "$(RUN)" || { echo "docs-tables: name the run that made $(BUILD), as in make docs-tables RUN=r12"; exit 1; }
+	$(PYTHON) scripts/doc_tables.py --build $(BUILD) --out doc/generated --run "$(RUN)" $(if $(COMMIT),--commit $(COMMIT)) $(DOCS_ARGS)
 
 clean:
 	rm -rf $(BUILD)/tech $(OUT) $(BUILD)/signoff
