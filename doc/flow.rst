@@ -1,0 +1,110 @@
+==========================
+pileus-ROP flow bring-up
+==========================
+
+.. include:: generated/run.rst
+
+The block ``rop`` is built by ``make`` from the RTL to the hand-off views on ASAP7, and every
+stage takes its cell lists, wire model and setup margin from one technology set-up. This record
+shows that set-up and how each stage's estimates compared with the sign-off of run |run|
+(commit |commit|). The tables are written by ``scripts/doc_tables.py`` from that run's build
+folder (``make docs-tables``), and the first line of each names the run and commit.
+
+Technology set-up
+=================
+
+``tech/generate.py`` writes the set-up into ``build/tech/`` from ``tech/settings.toml`` and the
+ASAP7 platform that is installed with the flow scripts (``make tech``). It reads the SS, TT and
+FF Liberty of the LVT, RVT and SLVT libraries with the register file's view last, the technology
+and cell LEFs, the kit's extraction rules and the platform's own layer RC, and writes the cell
+lists and margins (``tech.tcl``), the don't-use list, the layer RC of the estimates and the
+committed table ``tech/layer_rc_fit.csv``. Nothing is copied from the kit.
+
+The settings can only narrow or tighten what the kit offers, and the generator stops with an
+error on a set-up that would do otherwise:
+
+- Each don't-use pattern must match a cell of the SS libraries, and each named clock, hold, tap
+  and filler cell must exist in the kit.
+- No clock buffer, inverter or root buffer may be barred, and the flops must still map to
+  DFFHQN, whose scan twin SDFH the scan step swaps in.
+- A correlation factor of the global-route estimate must be at least 1, since a lower one would
+  make the estimate less pessimistic than the kit's rules.
+- The stage margins must shrink from synthesis to routing and end at 0.
+
+The set-up's stamp holds the generator, the settings and the platform's folder, so a change of
+any of them redoes every stage after it.
+
+Cell lists
+----------
+
+Each don't-use entry bars the cells that match its patterns, for the reason written beside it
+in the settings.
+
+.. include:: generated/tech_dont_use.rst
+
+The clock tree, hold repair and finishing may place only the cells below.
+
+.. include:: generated/tech_cells.rst
+
+Layer RC
+--------
+
+Each layer's unit capacitance is fitted to the kit's extraction rules over simple patterns: a
+wire with a neighbour track on each side at every spacing of the rules, over and under the
+neighbouring layers, where each neighbour is present with the layer's planned track use. The
+resistance is the mean of the rules' resistance rows. The residuals say how far the patterns
+lie from the fitted value, as an rms weighted by how often each pattern occurs and as the worst
+single pattern, so the fit stands for routing at the planned density and not for any one wire.
+Placement and the clock tree use the plain fit. The estimates on global routes multiply it by
+the correlation factors, which are never below 1. The platform's own values are given beside
+the fit for comparison.
+
+.. include:: generated/layer_rc_fit.rst
+
+Stage margins
+-------------
+
+Each stage repairs and judges setup at the clock period less its margin, on top of the
+uncertainty of the constraints.
+
+.. include:: generated/tech_margins.rst
+
+Estimates against sign-off
+==========================
+
+Stage WNS
+---------
+
+Every stage writes the setup slack of each endpoint at SS without its margin, and the table
+compares the worst of them with sign-off's worst setup slack. A positive difference is slack
+that the stage saw and sign-off did not.
+
+.. include:: generated/stage_wns.rst
+
+Synthesis and the floorplan time the netlist before layout buffers its high-fanout nets, so
+their WNS lies far below sign-off's and is no measure of their margins. The worst endpoint can
+differ from stage to stage. The project's check ``make check-stage-wns`` therefore also compares
+endpoint by endpoint, and fails if an endpoint that met its margin at global route fails at
+sign-off.
+
+Margins against the loss
+------------------------
+
+The slack loss of a stage is its WNS less sign-off's WNS, rounded to 0.1 ps. A margin proved
+enough when it is at least the loss and at most twice the loss, too little when it is below the
+loss, and too much when it is more than twice the loss. A stage whose loss is zero or negative
+needs no margin, so any margin above zero counts as too much there. A margin that is too little
+lets a stage pass paths that sign-off fails, and one that is too much makes the stage repair
+paths that sign-off would pass, at the cost of area and run time.
+
+.. include:: generated/stage_margins.rst
+
+Global-route R and C
+--------------------
+
+The route stage writes the global-route estimate of each layer's total resistance and
+capacitance, with the correlation factors applied. Finishing shares the extracted totals of each
+net over its layers by routed length. The target is 5% on M1 to M7. Where the estimate reads
+high, the global-route timing is pessimistic on that layer.
+
+.. include:: generated/rc_correlation.rst

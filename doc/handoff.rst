@@ -1,0 +1,196 @@
+===========================
+pileus-ROP hand-off notes
+===========================
+
+.. include:: generated/run.rst
+
+The block ``rop`` is the fragment back end of one GPU slice, one flat hard macro of 185.76 x
+125.28 um on ASAP7 at 1.1 GHz with 16 register-file macros, placed 16 times in the GPU. Its
+behaviour at the ports is specified in *pileus-ROP interfaces*, and what the GPU must provide
+around it in *pileus-ROP integration*. These notes give what the integrator receives and the
+figures behind it.
+
+Every figure here comes from run |run|, ``make signoff`` on commit |commit|, and is written
+into the tables by ``scripts/doc_tables.py`` from that run's build folder. The release run
+writes the tables again (``make docs-tables``), and the first line of each table names its run
+and commit.
+
+Views
+=====
+
+All views are written from the final layout database of the run by ``make views``, one layout
+session for each corner in the functional mode (``func``) and one at SS in the scan shift mode
+(``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
+without their ``set_driving_cell`` lines, which the timing model would otherwise count into
+every arc. It takes the clocks as propagated through the built tree, extracts the parasitics
+from the kit's extraction rules and writes the SPEF and the constraints. The
+functional sessions write the Liberty timing model of the block at their corner, and the SS
+session also writes the abstract LEF and the netlist without fillers and taps. The GDS is the
+final DEF streamed with the kit's cell layouts, and the register files stay empty cells in it,
+because the kit has no layout for them.
+
+.. include:: generated/views.rst
+
+The digests let a receiver check that its files are those of the run.
+
+Pins
+====
+
+The pins sit on the edges that *pileus-ROP integration* (Pins) names. The L2 pins keep to the
+band between the two register-file rows, and the north pins to the part of the edge west of the
+macro row, so that no port wire crosses a row. Signal pins are on M4 and M6 on the west and east
+edges and on M5 and M7 on the north edge. The supplies are pins on the M9 straps over the whole die, where the GPU's bumps land.
+The table is read from the PINS section of the final DEF. Positions are pin centres from the
+die's lower left corner.
+
+.. include:: generated/pins.rst
+
+Clocks and port budgets
+=======================
+
+The two clocks come from unrelated sources. Their periods and uncertainties in the functional
+constraints:
+
+.. include:: generated/clocks.rst
+
+The budgets below are the delays outside the block, from the functional constraints. They
+count from the mean arrival of each clock at the block's registers, not from the clock pin, so
+the insertion delay of the tree is the block's own and moves no budget. The inputs assume a
+``BUFx4_ASAP7_75t_L`` driver and the outputs a 4 fF load. The reset pins are asynchronous. Their
+delay of 0 only ties them to a clock, and each is held to one ``clk`` period into its
+synchronizer by a maximum delay, with no hold requirement.
+
+.. include:: generated/port_budgets.rst
+
+Clock tree
+----------
+
+Each clock has one register tree from its pin. The 32 clock pins of the register files hang on a
+branch of their own from the ``clk`` pin, clocked ahead of the registers that drive them, which
+saves the hold buffers that their inputs would otherwise need. The specification asks for a lead
+of at least 50 ps at FF (*pileus-ROP specification*, Clocks, resets and test). The table is the
+clock-tree stage's report, with wires estimated from the placement. The port-register skew is the
+largest distance of a port register's clock arrival from the mean, which the budgets count
+from.
+
+.. include:: generated/clock_tree.rst
+
+In the routed layout the sign-off measured these mean arrivals at the registers in the
+functional mode.
+
+.. include:: generated/clock_arrival.rst
+
+Integration rules
+=================
+
+The GPU's side is specified in *pileus-ROP integration*. The rules that the hand-off depends on
+most are restated here.
+
+- The L2 ends of the request and response links are reset with the slice's own ``rst_n``. A
+  reset of the slice alone would leave L2 holding credits and load data for transfers that the
+  slice has forgotten (Clocks and resets). The clock must run while ``rst_n`` is low.
+- L2 returns a store beat's request credit only once the beat's data is visible to every L2
+  client, since ``stat_flush_done`` counts on the credits (L2, and *pileus-ROP interfaces*,
+  Request link).
+- A FLUSH must come between draws on different surfaces, and after any other L2 client has
+  written a tile that the slice may hold (Rasterizer).
+- The supplies are fed from the GPU's bumps on the M9 straps, VDD and VSS each on a 40 um pitch
+  with a 16 um pad, so that two straps of each rail lie under every pad wherever the field
+  lands (Power, and *pileus-ROP specification*, Power grid). The drop of the GPU's own grid adds
+  to the block's, so the GPU's share of the 3% budget must be agreed.
+
+Power and IR drop
+=================
+
+Power is taken on the bench's workload over its sustained window, with the register files at
+what their Liberty view and the specification's added power give (*pileus-ROP specification*,
+Power grid). The static IR drop is measured with ideal supplies at the feed points of the
+sign-off's configuration, which ``scripts/bumps.py`` writes from the final layout. It lays each
+rail's bumps on the pitch and pad given above, VDD a quarter pitch below and left of the die
+centre and VSS half a pitch off VDD in both directions, and takes as feed points the M9 straps
+under each pad where they cross the same net's M8 straps.
+
+.. include:: generated/power.rst
+
+Sign-off
+========
+
+.. include:: generated/signoff.rst
+
+.. include:: generated/slack.rst
+
+.. include:: generated/figures.rst
+
+Flow correlation
+================
+
+The flow's estimates are compared with the sign-off in the flow bring-up record (*pileus-ROP
+flow bring-up*), which also explains the fit and the margins. The per-layer residuals of the
+wire model's fit to the kit's extraction rules:
+
+.. include:: generated/layer_rc_fit.rst
+
+The worst setup slack of each stage, without its margin, against sign-off's:
+
+.. include:: generated/stage_wns.rst
+
+The global-route estimate of each layer's resistance and capacitance against extraction of the
+routed layout, with a target of 5%:
+
+.. include:: generated/rc_correlation.rst
+
+Known weaknesses and open items
+===============================
+
+The open items of the run's commit, each with its figure and reason (``signoff/pending``):
+
+.. include:: generated/pending.rst
+
+What the sign-off left out or estimated in the checks that bear on the views:
+
+.. include:: generated/notes.rst
+
+These are known as well:
+
+- The register files have a typical view only. Their arcs are derated by 10% in place of 5%, and
+  their setup and hold checks raised by 10%, so every path through them is an estimate, and so
+  is their share of power and IR drop.
+- The SPEF of the three corners carry the same parasitics, since one set of extraction rules
+  serves every corner.
+- The sign-off measures the IR drop for the centred bump landing alone. The last sweep over
+  landing phases was the early analysis of run r05, on the placed design of commit 9f9af13 with
+  the present 2 um straps, where the worst phase gave 2.558% on VDD. No sweep has been run on the
+  routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
+- The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
+  5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
+  first is met only when the R/C table above shows no miss. The estimate reads high on M6 and M7,
+  where the global router lifts wire that the detailed router keeps on M4 and M5, and the
+  correlation factors are fitted to two routes of one placement (run r11), so they may move when
+  the placement changes.
+
+Rebuilding the views
+====================
+
+Every view is rebuilt from a checkout of the run's commit with the tools named in *Tools*
+(Versions) and the installed ``signoff`` command. ``build/`` may be a link to a cache
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Target
+     - What it rebuilds
+   * - ``make signoff``
+     - every stage from an empty build folder, the views, the sign-off and the project's checks
+   * - ``make synth place``
+     - synthesis, floorplan, scan and placement
+   * - ``make cts route finish``
+     - clock tree, routing, fillers, the final database, netlist and DEF
+   * - ``make gds``
+     - the GDS
+   * - ``make views``
+     - the LEF, the netlist, the Liberty and SPEF of each corner and the constraints of each mode
+   * - ``make docs-tables RUN=name``
+     - these tables, from the build folder of the named run (``COMMIT=`` when the build is not
+       of the checkout's HEAD)
