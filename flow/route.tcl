@@ -90,9 +90,7 @@ report_stage grt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-# Detailed routing and sign-off extraction took 2.3 to 3.2 ps off the worst hold slack at FF
-# (scan-in paths) after a 6 ps repair here, so hold is repaired to 10 ps to keep about 6 ps.
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 6
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
