@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2
+.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-views
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -52,13 +52,21 @@ check-stage-wns:
 	$(PYTHON) scripts/stage_wns.py --stages $(STAGE_TABLES) --signoff $(SIGNOFF_REPORT) \
 		$(if $(wildcard $(SIGNOFF_ENDPOINTS)),--signoff-endpoints $(SIGNOFF_ENDPOINTS))
 
+# hand-off views read back against the final database, the flat block's timing and the sign-off's
+STA ?= sta
+SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+check-views: $(TECH_TCL)
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(FINAL_DIR) --design $(DESIGN) --tech $(TECH_TCL) \
+		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(SIGNOFF_REPORT) \
+		--signoff-parasitics $(SIGNOFF_PARASITICS) --sta "$(STA)" --work $(CHECKS_DIR)/views
+
 # the testbench on the RTL at LANES = 2
 check-lanes2: $(CELL_MODELS)
 	$(PYTHON) scripts/lanes2_bench.py --wrapper tests/lanes2/rop_tb_lanes2.sv --models $(CELL_MODELS) \
 		--simulator "$(CHECK_RTL_SIM) rop_tb_lanes2" --work $(CHECKS_DIR)/lanes2
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2
+CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-views
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
