@@ -39,7 +39,18 @@ write_sdc -map_hpins $results/${design}_$mode.sdc
 if {$mode eq "func"} {
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
 }
+# The netlist leaves out the fillers of every threshold flavour, as the final one does. The set-up
+# lists only the LVT fillers, and the finishing stage placed their twins too.
 if {$mode eq "func" && $corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $results/$design.lef
-    write_verilog -remove_cells [concat $tech(fillers) $tech(tap)] $results/$design.v
+    set fillers {}
+    foreach filler $tech(fillers) {
+        regexp {^(.*_ASAP7_75t_)[A-Z]+$} $filler -> stem
+        foreach flavour {L R SL} {
+            if {[[ord::get_db] findMaster $stem$flavour] ne "NULL"} {
+                lappend fillers $stem$flavour
+            }
+        }
+    }
+    write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 }
