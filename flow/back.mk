@@ -62,7 +62,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(TECH_TCL)
 
 gds: $(FINAL_GDS)
 
-# hand-off views, one session for each corner and mode
+# hand-off views, one session for each corner and one SDC session for each mode
 VIEW_CORNERS := SS TT FF
 VIEW_STAMP := $(VIEWS_DIR)/inputs.sha
 
@@ -75,9 +75,11 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
 	done
-	env $(call back_env,$(VIEWS_DIR)) SDC=$(SHIFT_SDC) STAGE_INPUT=$(FINAL_DB) VIEW_CORNER=SS VIEW_MODE=shift \
-		$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_shift_SS.log 2>&1 \
-		|| { tail -20 $(VIEWS_DIR)/views_shift_SS.log; exit 1; }
+	set -e; for mode in func shift; do \
+		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FINAL_DB) VIEW_MODE=$$mode \
+			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/views_sdc_$$mode.log; exit 1; }; \
+	done
 	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
 views: $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef
