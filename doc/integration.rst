@@ -71,3 +71,38 @@ Pins
 The quad input and status pins are on the west edge, toward shader export and the rasterizer.
 The L2 links are on the east edge, toward L2 across the die. The ring, clock, reset and scan
 pins are on the north edge, so the ring can be chained from slice to slice along a row.
+
+Hand-off views
+==============
+
+``make views`` hands the block off as its GDS, an abstract LEF, a Liberty timing model for each
+of SS, TT and FF, the netlist, the parasitics and one SDC for each mode. The model's arcs carry
+the clock tree's insertion delay and leave the on-chip variation derates to the top. The port
+budgets of the interfaces count from the mean clock arrival at the block's registers, which
+the model does not state. From the block's clock pins it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 259.6
+     - 191.7
+     - 152.8
+   * - ``ring_clk``
+     - 261.8
+     - 193.3
+     - 153.6
+
+These are the midpoints of the early and late arrival at the reference pins of run r14. Two
+limits hold for a top timed with the views:
+
+- The block bounds ``rst_n`` and ``ring_rst_n`` with ``set_max_delay -ignore_clock_latency``. The
+  model's setup arcs on these pins carry the clock arrival at the reset synchronizer, so the same
+  bound at the top reads 238 ps (SS) to 141 ps (FF) more slack than the block has.
+- The shift-mode SDC counts its port budgets from registers behind clock gates that ``scan_en``
+  holds open. OpenSTA passes only the falling edge through such a gate, so in plain OpenSTA those
+  budgets are dropped and the ports are not timed in shift mode.

@@ -146,3 +146,12 @@ decided something.
      - 0
      - 0
      - SIGNOFF PASS, the figures of r11; views one corner a session
+   * - r14
+     - 243952c
+     - hand-off views
+     - func SDC within 1.44 of sign-off
+     - n/a
+     - model 5.6 pessimistic (l2_rsp_valid, SS)
+     - n/a
+     - n/a
+     - view check: abstract, netlist, SPEF pass; shift SDC unclocked in OpenSTA
