@@ -1,7 +1,5 @@
-==========
-Run table
-==========
-
+===Run table
+===
 Each row is one run of the flow on the full design (``LANES = 4``). Setup WNS and TNS are at SS
 with 5% OCV and the specification's uncertainty, against the stage's own margin where one is
 named. Hold is at FF. The records beside this table give the cause and fix of each run that
@@ -155,3 +153,12 @@ decided something.
      - 3 gcell edges
      - 0
      - global-route layer capacities tried, not kept; R/C correlation 7 misses
+   * - r14
+     - 243952c
+     - hand-off views
+     - func SDC within 1.44 of sign-off
+     - n/a
+     - model 5.6 pessimistic (l2_rsp_valid, SS)
+     - n/a
+     - n/a
+     - view check: abstract, netlist, SPEF pass; shift SDC unclocked in OpenSTA
