@@ -1,9 +1,10 @@
 # Layout stages after placement, included by the top Makefile after flow/flow.mk
 
-.PHONY: cts route finish gds views picture runs-picture
+.PHONY: cts route eco finish gds views picture runs-picture
 
 CTS_DIR := $(OUT)/cts
 ROUTE_DIR := $(OUT)/route
+ECO_DIR := $(OUT)/eco
 FINAL_DIR := $(OUT)/final
 VIEWS_DIR := $(OUT)/views
 SHIFT_SDC := constraints/shift.sdc
@@ -39,16 +40,50 @@ $(ROUTE_DB): $(ROUTE_STAMP)
 
 route: $(ROUTE_DB)
 
+# timing repair on the routed design
+# Each mode and corner is timed in a session of its own before and after the repair, and the
+# repair runs only where one of them found a violation.
+ECO_STAMP := $(ECO_DIR)/inputs.sha
+ECO_DB := $(ECO_DIR)/eco.odb
+ECO_DEF := $(ECO_DIR)/eco.def
+ECO_MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+ECO_CORNERS := SS TT FF
+ECO_TABLES = $(foreach pair,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),\
+	$(ECO_DIR)/reports/$(1)_$(firstword $(subst :, ,$(pair)))_$(corner).csv))
+
+# (phase, database)
+eco_timing = set -e; for pair in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
+		mode=$${pair%%:*}; log=$(ECO_DIR)/$(1)_$${mode}_$$corner.log; \
+		env $(call back_env,$(ECO_DIR)) SDC=$${pair\#*:} STAGE_INPUT=$(2) VIEW_CORNER=$$corner ECO_MODE=$$mode ECO_PHASE=$(1) \
+			$(call layout_cmd,flow/eco_timing.tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	done; done
+
+$(ECO_STAMP): $(ROUTE_DB) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/eco.tcl flow/eco_timing.tcl $(LAYOUT_ECO_HOOK) \
+		scripts/eco_report.py $(FUNC_SDC) $(SHIFT_SDC) $(ROUTE_DB) --word "$(LAYOUT_VERSION)"
+
+$(ECO_DB) $(ECO_DEF) &: $(ECO_STAMP)
+	rm -rf $(ECO_DIR)/reports
+	$(call eco_timing,before,$(ROUTE_DB))
+	env $(call back_env,$(ECO_DIR)) ECO_MODES="$(ECO_MODES)" ECO_CORNERS="$(ECO_CORNERS)" ECO_HOOK=$(LAYOUT_ECO_HOOK) \
+		ECO_TABLES="$(call ECO_TABLES,before)" STAGE_INPUT=$(ROUTE_DB) $(call layout_cmd,flow/eco.tcl) \
+		> $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	$(call eco_timing,after,$(ECO_DB))
+	$(PYTHON) scripts/eco_report.py --before $(call ECO_TABLES,before) --after $(call ECO_TABLES,after) \
+		--changes $(ECO_DIR)/reports/eco_changes.csv --out $(ECO_DIR)/reports/eco.txt
+
+eco: $(ECO_DB)
+
 # fillers, final checks, final database, netlist and parasitics
 FINAL_STAMP := $(FINAL_DIR)/inputs.sha
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
 FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 
-$(FINAL_STAMP): $(ROUTE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/finish.tcl $(FUNC_SDC) $(ROUTE_DB) --word "$(LAYOUT_VERSION)"
+$(FINAL_STAMP): $(ECO_DB) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/finish.tcl $(FUNC_SDC) $(ECO_DB) --word "$(LAYOUT_VERSION)"
 
 $(FINAL_DB) $(FINAL_DEF) &: $(FINAL_STAMP)
-	env $(call back_env,$(FINAL_DIR)) STAGE_INPUT=$(ROUTE_DB) $(call layout_cmd,flow/finish.tcl) \
+	env $(call back_env,$(FINAL_DIR)) STAGE_INPUT=$(ECO_DB) $(call layout_cmd,flow/finish.tcl) \
 		> $(FINAL_DIR)/finish.log 2>&1 || { tail -20 $(FINAL_DIR)/finish.log; exit 1; }
 
 finish: $(FINAL_DB)

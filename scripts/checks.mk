@@ -45,7 +45,7 @@ check-rc:
 # stage-by-stage WNS against sign-off, and endpoints cleared at global route that fail at sign-off
 STAGE_TABLES := $(OUT)/synth/timing_synth.csv $(OUT)/floorplan/reports/timing_floorplan.csv \
 	$(OUT)/place/reports/timing_place.csv $(OUT)/cts/reports/timing_cts.csv \
-	$(OUT)/route/reports/timing_grt.csv $(OUT)/route/reports/timing_route.csv
+	$(OUT)/route/reports/timing_grt.csv $(OUT)/route/reports/timing_route.csv $(OUT)/eco/reports/timing_eco.csv
 SIGNOFF_REPORT := $(BUILD)/signoff/$(DESIGN)/report.json
 SIGNOFF_ENDPOINTS := $(OUT)/final/reports/timing_signoff.csv
 check-stage-wns:
