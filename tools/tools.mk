@@ -17,6 +17,9 @@ synth_cmd = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(LANES) $(1) $(TECH_TCL)
 # layout scripts take OpenROAD's Tcl
 layout_cmd = $(LAYOUT_TOOL) -no_init -exit $(1)
 
+# repair options of laypnr's own, sourced by the ECO stage
+LAYOUT_ECO_HOOK := tools/eco_repair.tcl
+
 # equivalence of a netlist against the RTL, run in the real folder $(1)
 EQUIV_REF_FLAGS = --top rop -G LANES=$(LANES) --remove-port scan_out
 # (folder, netlist, stages of synthesis, tech.tcl)
