@@ -146,3 +146,21 @@ decided something.
      - 0
      - 0
      - SIGNOFF PASS, the figures of r11; views one corner a session
+   * - r12 a
+     - 587f930
+     - ECO on the d367892 route
+     - +38.1 (stage)
+     - 0
+     - +5.3 (stage)
+     - n/a
+     - n/a
+     - nothing to fix, route database written through
+   * - r12 b
+     - 587f930
+     - ECO on planted violations
+     - +7.0 (-31.8 before)
+     - 0
+     - +0.8 (-5.1 before)
+     - 0
+     - 0
+     - 14 cells changed, 6 hold cells; sign-off slack and electrical pass
