@@ -171,3 +171,8 @@ exceptions and the register file's derates), which act on paths inside the block
 either does not carry or has already counted into its arcs. The views' SPEF was not
 timed with the hand-off SDC. The sign-off was not run again on the rebuilt views, which it does
 not read, and of ``make checks`` only ``check-views`` was run.
+
+The timing sessions run in OpenSTA, not in the layout tool. The same script in the layout tool's
+timer, on the same views, read every output port group 15 to 25 ps off the flat block and the
+functional SDC's output setup and hold WNS 20 to 30 ps off the sign-off's (98 items failed),
+while OpenSTA agrees with the sign-off within 1.44 ps.

@@ -180,3 +180,12 @@ decided something.
      - n/a
      - n/a
      - view check: abstract, netlist, SPEF pass; shift SDC unclocked in OpenSTA
+   * - r15
+     - ffe1782
+     - sign-off
+     - +35.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - new handover: one-layer 95.48%; only ``record`` failed (run without ``--record``); R/C 7 misses
