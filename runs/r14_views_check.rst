@@ -175,4 +175,4 @@ not read, and of ``make checks`` only ``check-views`` was run.
 The timing sessions run in OpenSTA, not in the layout tool. The same script in the layout tool's
 timer, on the same views, read every output port group 15 to 25 ps off the flat block and the
 functional SDC's output setup and hold WNS 20 to 30 ps off the sign-off's (98 items failed),
-while OpenSTA agrees with the sign-off within 1.44 ps.
+while OpenSTA agrees with the sign-off within 1.44 ps. In the shift mode the layout tool did time the registers behind the open clock gates (setup WNS 3079.9 against 3081.6 ps at SS), which OpenSTA does not.

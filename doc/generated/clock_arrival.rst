@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 268.2
-     - 200.5
-     - 162.2
+     - 272.4
+     - 204.5
+     - 166.3
    * - ``ring_clk``
-     - 265.8
-     - 197.6
-     - 158.2
+     - 268.0
+     - 199.2
+     - 159.4

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,26 +11,26 @@
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 261.3
-     - 8.2 (3,063 registers)
-     - 137.1 to 155.1
-     - 114.6
+     - 265.2
+     - 16.0 (3,064 registers)
+     - 137.1 to 155.0
+     - 118.5
    * - ``clk``
      - FF
-     - 153.9
-     - 7.3 (3,063 registers)
-     - 83.0 to 99.8
-     - 61.8
+     - 158.0
+     - 9.5 (3,064 registers)
+     - 83.0 to 99.7
+     - 65.8
    * - ``ring_clk``
      - SS
-     - 262.9
-     - 6.2 (68 registers)
+     - 263.9
+     - 4.1 (68 registers)
      -
      -
    * - ``ring_clk``
      - FF
-     - 154.0
-     - 2.0 (68 registers)
+     - 154.2
+     - 3.3 (68 registers)
      -
      -
 

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,24 +11,24 @@
    * - Core
      - 181.44 x 120.96 um
    * - Cells after synthesis
-     - 44,812
+     - 44,738
    * - Placed cells, with tree, repair, hold and tap cells
-     - 54,604
+     - 53,934
    * - Registers
      - 11,248
    * - Cell area, register-file area
-     - 8,508.4 um2, 4,494.3 um2
+     - 8,473.1 um2, 4,494.3 um2
    * - Utilization of the core
-     - 59.8%
+     - 59.7%
    * - Signal wire, vias
-     - 424.6 mm, 562,561
+     - 421.0 mm, 554,870
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 268.2 ps, 35.4 ps, 22.6 ps
+     - 272.4 ps, 36.2 ps, 17.4 ps
    * - Sustained rate, two layers per tile (window, whole stream)
-     - 100.0%, 86.2%
+     - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)
-     - 94.6%, 79.6%
+     - 95.5%, 80.4%
    * - Line and branch coverage
-     - 98.8%, 98.2%
+     - 99.8%, 99.3%

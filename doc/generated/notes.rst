@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -23,15 +23,13 @@
    * - rtl
      - outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
    * - rtl
-     - 1 registers of the final netlist have no partner: scan_lockup_7
-   * - rtl
-     - all points that are not proved: build/signoff/rop/rtl/points.txt
+     - not a full proof: 820 of 36405 compare points rest on 20000 random cycles (u_back.g_lane[0].u_lane.b2_product_high[16], u_back.g_lane[0].u_lane.b2_product_high[17], u_back.g_lane[0].u_lane.b2_product_high[18] and 817 more)
    * - drc
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - drc
      - the deck ran on 50 of the die's 247 windows; --seed draws others
    * - drc
-     - 58021 markers lie in 14 rules that stock blocks break too, and are not judged
+     - 56624 markers lie in 14 rules that stock blocks break too, and are not judged
    * - lvs
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - lvs
@@ -41,7 +39,7 @@
    * - power
      - activity comes from a run without cell delays, so glitch power is left out
    * - power
-     - activity is counted from 45 to 2752.9 ns of the run's 3271.95
+     - activity is counted from 45 to 2743.8 ns of the run's 3262.86
    * - power
      - the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    * - ir

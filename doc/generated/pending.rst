@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -6,9 +6,9 @@
 
    * - Item
      - Figure and reason
-   * - ``one_layer_rate``
-     - 94.6% sustained with one layer per tile visit and OPEN one tile ahead, against 95% asked in the second review (S5); the load cannot be requested before its OPEN arrives
    * - ``rc_correlation``
      - global-route R and C against extraction miss 5% on M6 R (+18.1%), M6 C (+9.7%) and M7 R (+6.6%) on the r11 layout, all where the estimate reads high; the global router lifts wire to the low-resistance layers that the detailed router keeps on M4 and M5, and a factor below 1 would loosen the kit's values
-   * - ``rop:goals:bench_one_layer_rate_pct``
-     - 94.6% of peak sustained with one layer per tile visit (bench one_layer, run r11, words counted), against the specification's goal of 95% of the peak quad rate; the load of the next tile cannot be requested before its OPEN reaches RD
+   * - ``views_model_hold``
+     - the SS timing model reads the hold of l2_rsp_valid 5.6 ps under the flat block (73.8 against 79.4 ps, run r14), over the view check's 5 ps; it errs on the safe side, and TT and FF are within 3.5 ps
+   * - ``views_shift_sdc``
+     - the shift-mode SDC counts its port budgets from registers behind clock gates that scan_en holds open, which OpenSTA reaches with the falling clock edge only; read in OpenSTA it leaves the outputs unconstrained and misses the sign-off's setup WNS by up to 1.76 ns (run r14)

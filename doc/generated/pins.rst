@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,49 +14,49 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 89.49
-   * - ``stat_stall_hazard``
-     - output
-     - west
-     - M4
-     - 1
-     - 77.48
-   * - ``quad_valid``
-     - input
-     - west
-     - M6
-     - 1
-     - 77.84
+     - 0.78 to 90.44
    * - ``stat_stall_tile``
      - output
      - west
      - M4
      - 1
-     - 77.96
+     - 80.84
+   * - ``stat_stall_hazard``
+     - output
+     - west
+     - M4
+     - 1
+     - 80.94
+   * - ``quad_valid``
+     - input
+     - west
+     - M6
+     - 1
+     - 81.81
    * - ``quad_ready``
      - output
      - west
-     - M6
+     - M4
      - 1
-     - 77.97
+     - 81.90
    * - ``stat_idle``
      - output
      - west
-     - M6
+     - M4
      - 1
-     - 79.63
+     - 82.48
    * - ``stat_flush_done``
      - output
      - west
      - M4
      - 1
-     - 79.69
+     - 83.44
    * - ``stat_retire``
      - output
      - west
      - M4
      - 1
-     - 92.36
+     - 88.43
    * - ``scan_in``
      - input
      - north
@@ -68,55 +68,55 @@
      - north
      - M5, M7
      - 32
-     - 50.99 to 63.18
-   * - ``ring_clk``
-     - input
-     - north
-     - M5
-     - 1
-     - 53.29
+     - 51.47 to 62.89
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 54.06 to 65.68
-   * - ``ring_out_valid``
-     - output
-     - north
-     - M5
-     - 1
-     - 59.05
-   * - ``ring_in_valid``
+     - 53.58 to 65.20
+   * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 59.15
-   * - ``scan_en``
+     - 55.12
+   * - ``ring_out_valid``
+     - output
+     - north
+     - M7
+     - 1
+     - 59.92
+   * - ``ring_in_valid``
      - input
      - north
      - M7
      - 1
-     - 63.63
+     - 60.18
    * - ``ring_rst_n``
      - input
      - north
      - M7
      - 1
-     - 65.55
+     - 65.30
    * - ``rst_n``
      - input
      - north
      - M5
      - 1
-     - 65.68
+     - 65.48
    * - ``scan_mode``
      - input
      - north
      - M5
      - 1
-     - 65.77
+     - 65.58
+   * - ``scan_en``
+     - input
+     - north
+     - M5
+     - 1
+     - 65.68
    * - ``scan_out``
      - output
      - north
@@ -134,49 +134,49 @@
      - east
      - M4, M6
      - 256
-     - 41.20 to 75.95
+     - 42.26 to 80.53
    * - ``l2_rsp_data``
      - input
      - east
      - M4, M6
      - 256
-     - 45.90 to 87.76
-   * - ``l2_rsp_valid``
-     - input
-     - east
-     - M6
-     - 1
-     - 74.90
-   * - ``l2_rsp_credit``
-     - output
-     - east
-     - M4
-     - 1
-     - 79.98
+     - 47.12 to 88.34
    * - ``l2_req_credit``
      - input
      - east
      - M4
      - 1
-     - 83.24
+     - 81.90
+   * - ``l2_req_valid``
+     - output
+     - east
+     - M4
+     - 1
+     - 82.00
+   * - ``l2_req_load``
+     - output
+     - east
+     - M4
+     - 1
+     - 82.28
    * - ``l2_req_addr``
      - output
      - east
      - M4, M6
      - 27
-     - 83.92 to 88.24
-   * - ``l2_req_load``
+     - 82.45 to 87.82
+   * - ``l2_rsp_credit``
      - output
      - east
      - M6
      - 1
-     - 87.57
-   * - ``l2_req_valid``
-     - output
+     - 83.22
+   * - ``l2_rsp_valid``
+     - input
      - east
-     - M6
+     - M4
      - 1
-     - 87.82
+     - 88.43
    * - ``VDD``
      - inout
      - over the die

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,14 +11,14 @@
    * - of it in the register files
      - 137.3 mW
    * - internal, switching, leakage
-     - 113.4, 14.0, 2.17 mW
+     - 113.5, 14.0, 2.17 mW
    * - clock network
      - 5.8 mW
    * - Static IR drop, VDD
-     - 2.0904 % (at most 3), 14.6 mV at macro_clock_driver_north_1 (109.62, 121.23)
+     - 2.0724 % (at most 3), 14.5 mV at macro_clock_driver_north_1 (109.62, 121.23)
    * - Feed of VDD
      - 54 points on M9 straps under 15 bumps
    * - Static IR drop, VSS
-     - 1.8027 % (at most 3), 12.6 mV at u_tile_buffer.u_slot1_c2.u_macro (127.246, 18.72)
+     - 1.7923 % (at most 3), 12.5 mV at u_tile_buffer.u_slot1_c2.u_macro (127.246, 18.72)
    * - Feed of VSS
      - 54 points on M9 straps under 15 bumps

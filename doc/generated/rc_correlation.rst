@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 55,089
-     - 1,577.7
-     - 1,578.3
-     - -0.0
+     - 56,102
+     - 1,616.6
+     - 1,607.5
+     - +0.6
      - yes
-     - 10,706.0
-     - 11,022.4
-     - -2.9
-     - yes
+     - 10,998.6
+     - 11,846.6
+     - -7.2
+     - **no**
    * - M3
-     - 96,107
-     - 3,096.9
-     - 2,952.2
-     - +4.9
-     - yes
-     - 17,288.3
-     - 17,028.4
-     - +1.5
-     - yes
+     - 90,559
+     - 2,959.3
+     - 2,780.9
+     - +6.4
+     - **no**
+     - 16,094.2
+     - 14,837.9
+     - +8.5
+     - **no**
    * - M4
-     - 95,958
-     - 1,751.1
-     - 1,713.7
-     - +2.2
+     - 97,691
+     - 1,810.8
+     - 1,745.8
+     - +3.7
      - yes
-     - 16,964.1
-     - 17,143.5
-     - -1.0
+     - 17,707.0
+     - 18,039.1
+     - -1.8
      - yes
    * - M5
-     - 68,102
-     - 1,331.6
-     - 1,290.7
-     - +3.2
+     - 67,812
+     - 1,288.9
+     - 1,285.9
+     - +0.2
      - yes
-     - 14,377.5
-     - 14,218.8
-     - +1.1
+     - 13,426.1
+     - 13,789.5
+     - -2.6
      - yes
    * - M6
-     - 70,279
-     - 975.4
-     - 825.7
-     - +18.1
+     - 69,979
+     - 956.7
+     - 820.2
+     - +16.6
      - **no**
-     - 14,252.6
-     - 12,991.9
-     - +9.7
+     - 13,692.8
+     - 12,137.5
+     - +12.8
      - **no**
    * - M7
-     - 39,764
-     - 523.1
-     - 490.6
-     - +6.6
+     - 39,514
+     - 522.4
+     - 488.5
+     - +6.9
      - **no**
-     - 6,765.8
-     - 7,053.8
-     - -4.1
-     - yes
+     - 6,514.8
+     - 6,976.5
+     - -6.6
+     - **no**
 
-Outside 5% in this run: M6 R +18.1%, M6 C +9.7%, M7 R +6.6%.
+Outside 5% in this run: M2 C -7.2%, M3 R +6.4%, M3 C +8.5%, M6 R +16.6%, M6 C +12.8%, M7 R +6.9%, M7 C -6.6%.

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
-.. |run| replace:: reference
-.. |commit| replace:: d367892
-.. |verdict| replace:: SIGNOFF FAIL
+.. |run| replace:: r16
+.. |commit| replace:: 04f10d9
+.. |verdict| replace:: SIGNOFF PASS

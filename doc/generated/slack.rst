@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +38.1
-     - +17.9
+     - +35.8
+     - +11.8
    * - func
      - TT
-     - +152.6
-     - +9.3
+     - +162.3
+     - +8.2
    * - func
      - FF
-     - +204.2
-     - +3.7
+     - +213.5
+     - +2.8
    * - shift
      - SS
-     - +3081.6
-     - +17.9
+     - +3105.4
+     - +11.8
    * - shift
      - TT
-     - +3335.1
-     - +9.3
+     - +3346.0
+     - +8.2
    * - shift
      - FF
-     - +3470.4
-     - +3.7
+     - +3478.1
+     - +2.8

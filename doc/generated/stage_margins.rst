@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1758.0
+     - -1800.5
      - too much
    * - floorplan
      - 50
-     - -1615.7
+     - -1651.3
      - too much
    * - place
      - 40
-     - +21.9
-     - enough
+     - +43.2
+     - too little
    * - cts
      - 25
-     - +4.7
+     - -4.2
      - too much
    * - grt
      - 20
-     - -12.0
+     - -9.7
      - too much
    * - route
      - 0
-     - +0.0
+     - -3.8
      - enough

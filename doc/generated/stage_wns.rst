@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1719.9
-     - -887447.8
+     - -1764.8
+     - -932830.9
      - 14,155
-     - -1758.0
+     - -1800.5
    * - floorplan
-     - -1577.7
-     - -806903.7
+     - -1615.5
+     - -827056.7
      - 14,162
-     - -1615.7
+     - -1651.3
    * - place
-     - 60.0
+     - 79.0
      - 0.0
      - 36,667
-     - +21.9
+     - +43.2
    * - cts
-     - 42.7
+     - 31.6
      - 0.0
      - 36,667
-     - +4.7
+     - -4.2
    * - grt
      - 26.1
      - 0.0
      - 36,667
-     - -12.0
+     - -9.7
    * - route
-     - 38.1
+     - 32.0
      - 0.0
      - 36,667
-     - +0.0
+     - -3.8
    * - sign-off
-     - 38.1
+     - 35.8
      -
      -
      - 0.0

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run reference, commit d367892). Do not edit.
+.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,55 +11,55 @@
    * - ``rop.gds``
      - none
      - none
-     - 91.95
-     - ``029c3876737c7222``
+     - 91.22
+     - ``1c9863cd00564b96``
    * - ``rop.lef``
      - SS
      - func
      - 0.16
-     - ``dc3557d93153ea4b``
+     - ``e94e30fa1ecbc71c``
    * - ``rop.v``
      - SS
      - func
-     - 10.71
-     - ``2668889f171d8e02``
+     - 6.84
+     - ``befb38a5838ac812``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.59
-     - ``237bf06f722b38c3``
+     - 2.58
+     - ``54db37f9998e319d``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.63
-     - ``e8ee6bb700a38f72``
+     - 2.62
+     - ``7f32f904b2cbf901``
    * - ``rop_FF.lib``
      - FF
      - func
-     - 2.61
-     - ``7a72559c0fbaef51``
+     - 2.60
+     - ``e767ec5a090db5c7``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 59.70
-     - ``5b14de6270fe0004``
+     - 59.13
+     - ``412ed426f6058f15``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 59.70
-     - ``114c8c86bed353f4``
+     - 59.13
+     - ``dd4ce97dc51b6788``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 59.70
-     - ``eb9d67104d14bcd6``
+     - 59.13
+     - ``6c20156f9e7e0cd2``
    * - ``rop_func.sdc``
      - all
      - func
      - 0.39
-     - ``2e851875340dce16``
+     - ``94ba210f1048a8cc``
    * - ``rop_shift.sdc``
      - all
      - shift
-     - 0.39
-     - ``ece196137b600359``
+     - 0.38
+     - ``b2baef6f42dd7919``
