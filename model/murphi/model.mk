@@ -12,6 +12,9 @@ MODEL_TIMEOUT := 300
 MODEL_MUTANTS := \
 	pipe:HAZARD_ENTRIES:4:read.of.a.position.with.a.write.outstanding \
 	pipe:ENGINE_WAITS_FOR_WRITES:false:one.owner.per.slot \
+	pipe:IN_TAKE_CHECKS_HELD:false:one.held.copy.per.tile \
+	pipe:IN_TAKE_CHECKS_COMMANDS:false:OPEN.taken.at.the.input.stage.keeps.its.tile \
+	pipe:IN_TAKE_YIELDS_TO_READ:false:OPEN.taken.at.the.input.stage.keeps.its.tile \
 	link:LOAD_WAITS_FOR_STORE:false:load.misses.a.store.of.its.tile \
 	link:WRITE_BEHIND_STORE:false:load.misses.a.store.of.its.tile \
 	link:L2_STORES_PASS_LOADS:false:deadlock \
