@@ -450,8 +450,8 @@ same way and blocks later tile commands until it is done.
 
 An OPEN can also become pending while it is still in the input stage, ahead of the quads that
 were accepted before it. This happens when its bank is committed, the pending place is empty, its
-tile is neither held nor pending, and no other OPEN, OPEN_CLEAR or FLUSH is between the input
-stage and the read stage. The OPEN then passes the read stage with no further effect, as an OPEN
+tile is neither held nor pending, no other OPEN, OPEN_CLEAR or FLUSH is between the input
+stage and the read stage, and the read stage is not opening a tile for a quad in the same clock. The OPEN then passes the read stage with no further effect, as an OPEN
 of a held or pending tile does. OPEN_CLEAR and FLUSH become pending only at the read stage,
 because they act on what the quads before them wrote.
 
