@@ -189,3 +189,12 @@ decided something.
      - 0
      - 0
      - new handover: one-layer 95.48%; only ``record`` failed (run without ``--record``); R/C 7 misses
+   * - r16
+     - 04f10d9
+     - sign-off
+     - +35.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - SIGNOFF PASS, 53,934 cells, 59.1%, ECO nothing to fix; R/C 7 misses, view check 16 misses
