@@ -87,6 +87,12 @@ differ from stage to stage. The project's check ``make check-stage-wns`` therefo
 endpoint by endpoint, and fails if an endpoint that met its margin at global route fails at
 sign-off.
 
+The ECO stage between route and finish times each mode and corner alone on extracted
+parasitics and repairs only what would fail sign-off, with no margin of its own. When nothing
+fails it writes the routed database through unchanged, so its row then repeats the route's
+layout timed in one corner a session. Run r12 showed it repairing a route with planted
+violations.
+
 Margins against the loss
 ------------------------
 

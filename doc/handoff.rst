@@ -164,9 +164,17 @@ These are known as well:
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
   first is met only when the R/C table above shows no miss. The estimate reads high on M6 and M7,
-  where the global router lifts wire that the detailed router keeps on M4 and M5, and the
-  correlation factors are fitted to two routes of one placement (run r11), so they may move when
-  the placement changes.
+  where the global router lifts wire that the detailed router keeps on M2, M4 and M5, and the
+  correlation factors were fitted to two routes of the r11 placement. On the present placement
+  they miss 7 of 14 figures, so this target is not met.
+- The check of these views against the final database (``make check-views``) passes for the
+  LEF, netlist, SPEF, GDS, the TT and FF models and the functional SDC. The SS model reads the
+  hold of ``quad_ready`` 6.2 ps more optimistic than the flat block, and the reset pins 8.5 ps
+  off their flat bound, against a limit of 5 ps. The shift-mode SDC counts its budgets from
+  registers behind clock gates that ``scan_en`` holds open, which OpenSTA does not time, so it
+  cannot be judged there. Both stand in the open items.
+- The README's list of known weaknesses holds the rest, among them the hold slack of +2.8 ps at
+  FF on scan inputs and the register files' ungated clocks.
 
 Rebuilding the views
 ====================
@@ -185,8 +193,8 @@ folder.
      - every stage from an empty build folder, the views, the sign-off and the project's checks
    * - ``make synth place``
      - synthesis, floorplan, scan and placement
-   * - ``make cts route finish``
-     - clock tree, routing, fillers, the final database, netlist and DEF
+   * - ``make cts route eco finish``
+     - clock tree, routing, the timing ECO, fillers, the final database, netlist and DEF
    * - ``make gds``
      - the GDS
    * - ``make views``
