@@ -198,3 +198,12 @@ decided something.
      - 0
      - 0
      - SIGNOFF PASS, 53,934 cells, 59.1%, ECO nothing to fix; R/C 7 misses, view check 16 misses
+   * - r17
+     - b3c9ea7
+     - release
+     - +35.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - release 1.0: SIGNOFF PASS, and SIGNOFF PASS with --release; figures of r16

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from /work/run/build/ (run r16, commit 04f10d9). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r17, commit b3c9ea7). Do not edit.
 
-.. |run| replace:: r16
-.. |commit| replace:: 04f10d9
+.. |run| replace:: r17
+.. |commit| replace:: b3c9ea7
 .. |verdict| replace:: SIGNOFF PASS
