@@ -20,6 +20,9 @@ layout_cmd = $(LAYOUT_TOOL) -no_init -exit $(1)
 # repair options of laypnr's own, sourced by the ECO stage
 LAYOUT_ECO_HOOK := tools/eco_repair.tcl
 
+# timer setting of laypnr's own, sourced by the hand-off view sessions
+LAYOUT_VIEWS_HOOK := tools/views_timer.tcl
+
 # equivalence of a netlist against the RTL, run in the real folder $(1)
 EQUIV_REF_FLAGS = --top rop -G LANES=$(LANES) --remove-port scan_out
 # (folder, netlist, stages of synthesis, tech.tcl)
