@@ -2,6 +2,7 @@
 """Hand-off views of the block read back and held to the final database."""
 
 import argparse
+import gzip
 import json
 import os
 import re
@@ -737,9 +738,10 @@ def compare_model(corner, budgets, flat, flat_log, model, model_log, report):
         flat_slack, model_slack = slack_value(values[0]), model_groups[(name, side)]
         extra = 0.0
         remark = ""
-        if len(values) == 4 and values[1] == "bound" and (name in free or any(port.startswith(f"{name}[") for port in free)):
+        if len(values) == 6 and values[1] == "bound" and values[4] == "endpoints" and (
+                name in free or any(port.startswith(f"{name}[") for port in free)):
             extra = float(values[3])
-            remark = f"flat bound ignores clock latency: +{extra:.1f} at {values[2]}"
+            remark = f"flat bound ignores clock latency: +{extra:.1f} at {values[2]}, least of {values[5]} endpoints"
         if flat_slack is None or model_slack is None:
             good = flat_slack is None and model_slack is None
             shown = ("none" if flat_slack is None else f"{flat_slack:.1f}",
@@ -769,11 +771,108 @@ def compare_model(corner, budgets, flat, flat_log, model, model_log, report):
     report.note(f"{left[0][0]} constraints on inner cells and pins left out of the wrapper")
 
 
+# Clock gates in a copy of the kit's libraries for the SDC sessions
+#
+# The kit's integrated clock gates carry, from CLK to GCLK, an unconditional arc with both edges
+# and two falling arcs with a 'when' on ENA and SE. OpenSTA disables an unconditional arc once a
+# conditional one between the same pins is held true by constants. The shift-mode SDC holds
+# scan_en, and so every gate's SE, at 1, which holds '(ENA) + (!ENA * SE)' true: the rising edge
+# then stops at every clock gate, and the registers behind them and the port budgets that count
+# from them go untimed (run r17: two reference pins without a clock, output WNS 'none'). The copy
+# drops the 'when' of those arcs, so that all three stay enabled, as they are in functional mode
+# where no constant decides them. Delay tables and every other group stay as the kit has them.
+
+GATE_CELL = re.compile(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{")
+GROUP_OPEN = re.compile(r"\s*(\w+)\s*\(([^)]*)\)\s*\{")
+
+
+def gate_arcs_unconditional(text):
+    """Library text with the 'when' of every timing group on a clock gate's output dropped, and
+    the number dropped. Groups are followed by their braces outside strings and comments."""
+    stack = []
+    gate_cells = set()
+    kept = []
+    dropped = 0
+    quoted = commented = False
+    for number, line in enumerate(text.split("\n"), 1):
+        stripped = line.strip()
+        if (not quoted and not commented and re.match(r"when\s*:", stripped) and len(stack) >= 3
+                and stack[-1][0] == "timing" and stack[-2][0] == "pin" and stack[-2][2]
+                and stack[-3][0] == "cell" and stack[-3][1] in gate_cells):
+            if not stripped.endswith(";") or stripped.count('"') != 2:
+                raise ViewError(f"library line {number}: a 'when' that does not end on its line")
+            dropped += 1
+            continue
+        kept.append(line)
+        if not quoted and not commented:
+            if stripped.startswith("clock_gating_integrated_cell") and stack and stack[-1][0] == "cell":
+                gate_cells.add(stack[-1][1])
+            if re.match(r"clock_gate_out_pin\s*:\s*true", stripped) and stack and stack[-1][0] == "pin":
+                stack[-1][2] = True
+        at = 0
+        position = 0
+        while position < len(line):
+            pair = line[position:position + 2]
+            character = line[position]
+            if commented:
+                if pair == "*/":
+                    commented = False
+                    position += 1
+            elif quoted:
+                if character == "\\":
+                    position += 1
+                elif character == '"':
+                    quoted = False
+            elif pair == "/*":
+                commented = True
+                position += 1
+            elif character == '"':
+                quoted = True
+            elif character == "{":
+                head = re.search(r"(\w+)\s*\(([^)]*)\)\s*$", line[at:position])
+                stack.append([head.group(1), head.group(2).strip().strip('"'), False] if head else ["", "", False])
+                at = position + 1
+            elif character == "}":
+                if not stack:
+                    raise ViewError(f"library line {number}: a closing brace without a group")
+                stack.pop()
+                at = position + 1
+            elif character == ";":
+                at = position + 1
+            position += 1
+    if stack or quoted or commented:
+        raise ViewError("library ends inside a group, a string or a comment")
+    return "\n".join(kept), dropped
+
+
+def gate_library_copies(args, tech):
+    """Copies, in the work folder, of each library of any corner that has a clock gate."""
+    folder = args.work / "libraries"
+    folder.mkdir(parents=True, exist_ok=True)
+    dropped = {}
+    for corner in args.corners:
+        for library in tech[f"lib,{corner}"]:
+            path = need(Path(library))
+            opener = gzip.open if path.suffix == ".gz" else open
+            with opener(path, "rt") as file:
+                text = file.read()
+            if "clock_gating_integrated_cell" not in text:
+                continue
+            copy, count = gate_arcs_unconditional(text)
+            if count == 0:
+                raise ViewError(f"{path} has clock gates without a conditional arc on their output")
+            (folder / path.name.removesuffix(".gz")).write_text(copy)
+            dropped[path.name] = count
+    if not dropped:
+        raise ViewError("no library of the set-up holds a clock gate")
+    return folder, dropped
+
+
 def sdc_session(args, mode, corner):
     lines, log = run_session(args, f"sdc_{mode}_{corner}", {
         "VIEWS_SESSION": "sdc", "VIEWS_CORNER": corner, "VIEWS_NETLIST": args.views / f"{args.design}.v",
         "VIEWS_TOP": args.design, "VIEWS_SPEF": args.signoff_parasitics / f"{corner}.spef",
-        "VIEWS_SDC": args.views / f"{args.design}_{mode}.sdc"})
+        "VIEWS_SDC": args.views / f"{args.design}_{mode}.sdc", "VIEWS_LIBRARY_DIR": args.work / "libraries"})
     return lines, log
 
 
@@ -855,6 +954,10 @@ def main():
         else:
             netlist = read_netlist(args.views / f"{args.design}.v")
         signoff = read_signoff(args.signoff) if "sdc" in args.parts else {}
+        if "sdc" in args.parts:
+            _, dropped = gate_library_copies(args, tech)
+            report.note("clock gates' output arcs made unconditional for the SDC sessions: "
+                        + ", ".join(f"{name} {count}" for name, count in sorted(dropped.items())))
 
         jobs = {}
         with ThreadPoolExecutor(max_workers=args.jobs) as pool:

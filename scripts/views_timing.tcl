@@ -42,8 +42,10 @@ proc port_groups {} {
     return $groups
 }
 
-# The worst slack, and in the flat block, for an input path bounded by set_max_delay, the early
-# clock arrival at the register that ends it
+# The worst slack. In the flat block, for an input group whose worst path is bounded by
+# set_max_delay, the bound ignores clock latency, while the model's setup arc carries the early
+# clock arrival at each capturing register: of the bounded paths from the group, one to each
+# endpoint, the one with the least slack plus that arrival is given, with the arrival.
 proc group_slack {ports side flat} {
     set direction [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
     set worst none
@@ -60,16 +62,32 @@ proc group_slack {ports side flat} {
     if {!$flat || $worst eq "none" || ![$worst_end is_path_delay] || $direction eq "-to"} {
         return $worst
     }
-    set endpoint [get_property $worst_end endpoint]
-    set clock_pins [get_pins -of_objects [$endpoint instance] -filter "is_register_clock == 1"]
-    if {[llength $clock_pins] != 1} {
-        error "[get_full_name $endpoint] ends a bounded path and has no single register clock pin"
+    set least none
+    set count 0
+    foreach end [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {![$end is_path_delay]} {
+            continue
+        }
+        set endpoint [get_property $end endpoint]
+        set clock_pins [get_pins -of_objects [$endpoint instance] -filter "is_register_clock == 1"]
+        if {[llength $clock_pins] != 1} {
+            error "[get_full_name $endpoint] ends a bounded path and has no single register clock pin"
+        }
+        set text [capture {report_arrival -digits 4 $clock_pins}]
+        if {![regexp {\(\S+ \^\) r ([-\d.]+):} $text -> early]} {
+            error "no rising arrival at [get_full_name $clock_pins]:\n$text"
+        }
+        set slack [get_property $end slack]
+        incr count
+        if {$least eq "none" || $slack + $early < [lindex $least 0] + [lindex $least 3]} {
+            set least [list $slack bound [get_full_name $clock_pins] $early]
+        }
     }
-    set text [capture {report_arrival -digits 4 $clock_pins}]
-    if {![regexp {\(\S+ \^\) r ([-\d.]+):} $text -> early]} {
-        error "no rising arrival at [get_full_name $clock_pins]:\n$text"
+    if {$count == 0} {
+        error "no bounded path from [get_full_name [lindex $ports 0]] among its endpoints"
     }
-    return [list $worst bound [get_full_name $clock_pins] $early]
+    return [concat $least endpoints $count]
 }
 
 proc write_group_slacks {flat} {
@@ -105,9 +123,25 @@ proc reference_pins {path} {
 }
 
 # Warnings of the kit's own libraries are left to the kit. The check reads the log after the mark.
+# Where VIEWS_LIBRARY_DIR is given, a library with a copy of the same name there is read from the
+# copy, and at least one must be.
 proc read_libraries {corner} {
+    set copies 0
     foreach library $::tech(lib,$corner) {
+        if {[info exists ::env(VIEWS_LIBRARY_DIR)]} {
+            set copy [file join $::env(VIEWS_LIBRARY_DIR) [file tail [regsub {\.gz$} $library ""]]]
+            if {[file isfile $copy]} {
+                set library $copy
+                incr copies
+            }
+        }
         read_liberty $library
+    }
+    if {[info exists ::env(VIEWS_LIBRARY_DIR)]} {
+        if {$copies == 0} {
+            error "no library of corner $corner has a copy in $::env(VIEWS_LIBRARY_DIR)"
+        }
+        result library_copies $copies
     }
     puts "views: libraries read"
 }
