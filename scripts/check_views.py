@@ -738,10 +738,11 @@ def compare_model(corner, budgets, flat, flat_log, model, model_log, report):
         flat_slack, model_slack = slack_value(values[0]), model_groups[(name, side)]
         extra = 0.0
         remark = ""
-        if len(values) == 6 and values[1] == "bound" and values[4] == "endpoints" and (
+        if len(values) == 8 and values[1] == "bound" and values[4] == "registers" and values[6] == "others" and (
                 name in free or any(port.startswith(f"{name}[") for port in free)):
             extra = float(values[3])
-            remark = f"flat bound ignores clock latency: +{extra:.1f} at {values[2]}, least of {values[5]} endpoints"
+            remark = (f"flat bound ignores clock latency: +{extra:.1f} at {values[2]}, least of {values[5]} registers"
+                      f" ({values[7]} gate ends without a clock left out)")
         if flat_slack is None or model_slack is None:
             good = flat_slack is None and model_slack is None
             shown = ("none" if flat_slack is None else f"{flat_slack:.1f}",

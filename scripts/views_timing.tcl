@@ -43,9 +43,11 @@ proc port_groups {} {
 }
 
 # The worst slack. In the flat block, for an input group whose worst path is bounded by
-# set_max_delay, the bound ignores clock latency, while the model's setup arc carries the early
-# clock arrival at each capturing register: of the bounded paths from the group, one to each
-# endpoint, the one with the least slack plus that arrival is given, with the arrival.
+# set_max_delay, the bound ignores clock latency, while the model's setup arcs carry the early
+# clock arrival at each capturing register. Of the bounded paths from the group, one to each
+# register, the one with the least slack plus that arrival is given, with the arrival and the
+# number of registers. Bounded paths that end at no register, where constants stop them at a gate,
+# have no arc in the model and are counted apart; the worst path must end at a register.
 proc group_slack {ports side flat} {
     set direction [expr {[get_property [lindex $ports 0] direction] eq "input" ? "-from" : "-to"}]
     set worst none
@@ -56,38 +58,49 @@ proc group_slack {ports side flat} {
         }
         if {$worst eq "none" || $slack < $worst} {
             set worst $slack
-            set worst_end $end
+            set worst_bounded [$end is_path_delay]
+            set worst_endpoint [get_full_name [get_property $end endpoint]]
         }
     }
-    if {!$flat || $worst eq "none" || ![$worst_end is_path_delay] || $direction eq "-to"} {
+    if {!$flat || $worst eq "none" || !$worst_bounded || $direction eq "-to"} {
         return $worst
     }
+    # The path ends are read out before any other timing command, which may free them.
+    set ends {}
+    foreach end [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 -endpoint_path_count 1] {
+        if {[$end is_path_delay]} {
+            lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+        }
+    }
     set least none
-    set count 0
-    foreach end [find_timing_paths -from $ports -path_delay $side -group_path_count 100000 \
-                     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-        if {![$end is_path_delay]} {
+    set registers 0
+    set others 0
+    foreach end $ends {
+        lassign $end endpoint slack
+        set clock_pins [get_pins -of_objects [[get_pins $endpoint] instance] -filter "is_register_clock == 1"]
+        if {[llength $clock_pins] == 0} {
+            if {$endpoint eq $worst_endpoint} {
+                error "$endpoint ends the worst bounded path from [get_full_name [lindex $ports 0]] and is no register input"
+            }
+            incr others
             continue
         }
-        set endpoint [get_property $end endpoint]
-        set clock_pins [get_pins -of_objects [$endpoint instance] -filter "is_register_clock == 1"]
         if {[llength $clock_pins] != 1} {
-            error "[get_full_name $endpoint] ends a bounded path and has no single register clock pin"
+            error "$endpoint ends a bounded path and has no single register clock pin"
         }
         set text [capture {report_arrival -digits 4 $clock_pins}]
         if {![regexp {\(\S+ \^\) r ([-\d.]+):} $text -> early]} {
             error "no rising arrival at [get_full_name $clock_pins]:\n$text"
         }
-        set slack [get_property $end slack]
-        incr count
+        incr registers
         if {$least eq "none" || $slack + $early < [lindex $least 0] + [lindex $least 3]} {
             set least [list $slack bound [get_full_name $clock_pins] $early]
         }
     }
-    if {$count == 0} {
-        error "no bounded path from [get_full_name [lindex $ports 0]] among its endpoints"
+    if {$registers == 0} {
+        error "no bounded path from [get_full_name [lindex $ports 0]] ends at a register"
     }
-    return [concat $least endpoints $count]
+    return [concat $least registers $registers others $others]
 }
 
 proc write_group_slacks {flat} {
