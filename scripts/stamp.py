@@ -14,11 +14,20 @@ def main():
     parser.add_argument("--word", action="append", default=[], help="a setting or tool version that the stage depends on")
     args = parser.parse_args()
 
+    # An input inside the checkout is named from its top, so that a checkout in another folder
+    # finds its stamps unchanged.
+    top = Path.cwd().resolve()
     lines = [f"word {word}" for word in args.word]
     for path in args.inputs:
         if not path.is_file():
             sys.exit(f"stamp: input {path} of {args.stamp} does not exist")
-        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {path}")
+        name = path
+        if path.is_absolute():
+            try:
+                name = path.relative_to(top)
+            except ValueError:
+                pass
+        lines.append(f"{hashlib.sha256(path.read_bytes()).hexdigest()}  {name}")
     text = "\n".join(lines) + "\n"
 
     if args.stamp.is_file() and args.stamp.read_text() == text:
