@@ -22,7 +22,10 @@ All views are written from the final layout database of the run by ``make views`
 session for each corner in the functional mode (``func``) and one at SS in the scan shift mode
 (``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
 without their ``set_driving_cell`` lines, which the timing model would otherwise count into
-every arc. It takes the clocks as propagated through the built tree, extracts the parasitics
+every arc. The timing models take the inputs of a gate one at a time, as the sign-off's timer
+does. The layout tool's timer by default treats inputs on the same net as switching together,
+and in run r17 that made the SS model's ``quad_ready`` hold 6.2 ps shorter than the flat block
+(a gate with two inputs on one net). It takes the clocks as propagated through the built tree, extracts the parasitics
 from the kit's extraction rules and writes the SPEF and the constraints. The
 functional sessions write the Liberty timing model of the block at their corner, and the SS
 session also writes the abstract LEF and the netlist without fillers and taps. The GDS is the
@@ -98,6 +101,13 @@ most are restated here.
   with a 16 um pad, so that two straps of each rail lie under every pad wherever the field
   lands (Power, and *pileus-ROP specification*, Power grid). The drop of the GPU's own grid adds
   to the block's, so the GPU's share of the 3% budget must be agreed.
+- To time the shift-mode SDC in OpenSTA with the kit's libraries, the clock gates need
+  handling first. Each clock gate has two falling arcs from CLK to GCLK with a condition on ENA
+  and SE, as well as the unconditional arc that carries the rising edge. With ``scan_en`` held
+  at 1, OpenSTA turns off the unconditional arc, so the registers behind the gates get no clock.
+  The view check reads a copy of the kit's sequential libraries with those two conditions
+  removed; the delay tables are unchanged. Any OpenSTA session that times the shift mode needs
+  the same copy.
 
 Power and IR drop
 =================
@@ -167,12 +177,16 @@ These are known as well:
   where the global router lifts wire that the detailed router keeps on M2, M4 and M5, and the
   correlation factors were fitted to two routes of the r11 placement. On the present placement
   they miss 7 of 14 figures, so this target is not met.
-- The check of these views against the final database (``make check-views``) passes for the
-  LEF, netlist, SPEF, GDS, the TT and FF models and the functional SDC. The SS model reads the
-  hold of ``quad_ready`` 6.2 ps more optimistic than the flat block, and the reset pins 8.5 ps
-  off their flat bound, against a limit of 5 ps. The shift-mode SDC counts its budgets from
-  registers behind clock gates that ``scan_en`` holds open, which OpenSTA does not time, so it
-  cannot be judged there. Both stand in the open items.
+- The check of these views against the final database (``make check-views``) passes. It
+  compares every port group of each corner's model against the flat block within 5 ps, and each
+  mode's SDC against the sign-off's WNS within 2 ps (*r18: release run 1.0.1*, View check).
+
+  - The model cannot hold the reset pins' bound, because that bound ignores clock latency. They
+    are compared as the least slack plus clock arrival over the registers they reach, and land
+    within 3.7 ps.
+  - The shift-mode SDC is timed with the clock-gate copies that the integration rules describe.
+  - The check compares obstructions by layer extent only, and the SPEF by net capacitance only.
+
 - The README's list of known weaknesses holds the rest, among them the hold slack of +2.8 ps at
   FF on scan inputs and the register files' ungated clocks.
 

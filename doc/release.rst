@@ -1,12 +1,13 @@
 =========================
-pileus-ROP release 1.0
+pileus-ROP release 1.0.1
 =========================
 
-Release 1.0 is the first hand-off of ``rop``, the fragment back end of one GPU slice, as one flat
-hard macro of 185.76 x 125.28 um on ASAP7 at 1.1 GHz. It was signed off in run r17: ``make
-signoff`` from a fresh clone of commit b3c9ea7 into an empty build folder, followed by ``signoff
-run signoff/rop.toml --release`` on the same build. The tag ``v1.0`` differs from b3c9ea7 only in
-documents and run records (``git diff b3c9ea7 v1.0 --stat``).
+Release 1.0.1 hands off the layout of release 1.0 with corrected timing models and a view check
+that passes. It was signed off in run r18: ``make signoff`` from a fresh clone of commit 918d8d4
+into an empty build folder, followed by ``signoff run signoff/rop.toml --release`` on the same
+build. The final DEF and netlist are byte for byte those of release 1.0, so its layout and
+sign-off figures hold unchanged. The tag ``v1.0.1`` differs from 918d8d4 only in documents and
+run records (``git diff 918d8d4 v1.0.1 --stat``).
 
 Verdict
 =======
@@ -21,16 +22,32 @@ Verdict
    * - ``signoff run --release`` on the same build
      - SIGNOFF PASS, 29 checks passed
    * - The project's own checks (``make checks``)
-     - 5 pass, 2 fail as listed below, so the ``make signoff`` target exits with an error
+     - 6 pass; the R/C correlation fails as listed below, so the ``make signoff`` target exits
+       with an error
+
+Changes since release 1.0
+=========================
+
+- The Liberty models of the three corners take each input of a gate on its own, as the
+  sign-off's timer does. The SS model's ``quad_ready`` hold moves from 6.2 ps off the flat
+  block to 0.3 ps off. The LEF, netlist, SPEF, GDS and the SDC of both modes are unchanged.
+- The view check passes on the release layout (62 items). It times the shift-mode SDC with
+  copies of the kit's clock-gate libraries whose conditional output arcs are made unconditional,
+  and it compares the reset pins' bound over every register that they reach (*r18: release run
+  1.0.1*, View check).
+- A stage's stamp names its inputs from the top of the checkout, so a clone in another folder no
+  longer redoes every stage.
 
 Main figures
 ============
+
+All figures are from run r18 and equal r17's.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Run r17
+     - Run r18
    * - Setup WNS, func at SS / shift at SS
      - +35.8 ps / +3.11 ns
    * - Hold WNS, worst (func at FF)
@@ -45,12 +62,37 @@ Main figures
      - 53,934, 12.0%
    * - Coverage, lines and branches; mutants
      - 99.8%, 99.3%; 30 of 30 and 20 of 20
+   * - View check: port groups off the flat block by more than 5 ps; SDC WNS off the sign-off
+       by more than 2 ps
+     - none of 156; none of 24
 
-The hand-off notes give the views, pins, budgets and clocks, and the flow bring-up record gives
-the stage margins and correlation, all from the tables of this run.
+The tables in the hand-off notes and the flow bring-up record all come from run r18.
 
-Changes since the first sign-off
-================================
+Open items
+==========
+
+This item is listed in ``signoff/pending`` and is not met in this release:
+
+- Global-route R and C against extraction miss 5% on 7 of 14 figures (M6 R +16.6% the worst), so
+  the hand-off condition that both flow correlation targets are met is not reached.
+
+The README lists the known weaknesses beside it, among them the hold slack of +2.8 ps at FF and
+the register files' ungated clocks.
+
+Not run
+=======
+
+- ``make model`` on this commit. It ran on the pipeline model's own commit with no error, and
+  the models have not changed since.
+- An IR sweep over bump landing phases on the routed layout. The sign-off measures the centred
+  landing only.
+
+Release 1.0
+===========
+
+Release 1.0 (tag ``v1.0``, run r17 on commit b3c9ea7) had the same layout and the same sign-off
+verdicts. Its view check failed on 16 items, the SS model and the shift-mode SDC, which stood as
+open items. Changes from the first sign-off to release 1.0:
 
 - The tile handover takes a plain OPEN into the pending place at the input stage, so the
   one-layer rate reaches 95.48% of the peak quad rate (94.2% before). Both rate figures now count
@@ -60,26 +102,3 @@ Changes since the first sign-off
 - An ECO stage between route and finish repairs what would fail sign-off on the routed layout.
 - The views are checked against the final database, and the views' netlist and SDC were mended
   on the way.
-
-Open items
-==========
-
-These stand in ``signoff/pending`` and are not met in this release:
-
-- Global-route R and C against extraction miss 5% on 7 of 14 figures (M6 R +16.6% the worst), so
-  the hand-off condition that both flow correlation targets are met is not reached.
-- The SS timing model differs from the flat block by 6.2 ps (``quad_ready`` hold) and 8.5 ps
-  (reset pins), over the view check's 5 ps.
-- The shift-mode SDC cannot be judged in OpenSTA, which does not time the registers behind the
-  clock gates that ``scan_en`` holds open.
-
-The README lists the known weaknesses beside them, among them the hold slack of +2.8 ps at FF and
-the register files' ungated clocks.
-
-Not run
-=======
-
-- ``make model`` on this commit. It ran on the pipeline model's own commit with no error, and the
-  models have not changed since.
-- An IR sweep over bump landing phases on the routed layout. The sign-off measures the centred
-  landing only.

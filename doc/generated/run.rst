@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r17, commit b3c9ea7). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
 
-.. |run| replace:: r17
-.. |commit| replace:: b3c9ea7
+.. |run| replace:: r18
+.. |commit| replace:: 918d8d4
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r17, commit b3c9ea7). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
 
 The sign-off of run |run| ended in **SIGNOFF PASS**.
 

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r17, commit b3c9ea7). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +12,7 @@
      - none
      - none
      - 91.22
-     - ``790c4502c3f221a5``
+     - ``909bf3c8c8320185``
    * - ``rop.lef``
      - SS
      - func
@@ -27,17 +27,17 @@
      - SS
      - func
      - 2.58
-     - ``54db37f9998e319d``
+     - ``6a0c0bc5dfd25f8c``
    * - ``rop_TT.lib``
      - TT
      - func
      - 2.62
-     - ``7f32f904b2cbf901``
+     - ``f1558d291f1c716a``
    * - ``rop_FF.lib``
      - FF
      - func
      - 2.60
-     - ``e767ec5a090db5c7``
+     - ``ae0677c0b707a6ec``
    * - ``rop_SS.spef``
      - SS
      - all
