@@ -207,3 +207,12 @@ decided something.
      - 0
      - 0
      - release 1.0: SIGNOFF PASS, and SIGNOFF PASS with --release; figures of r16
+   * - r18
+     - 918d8d4
+     - release
+     - +35.8
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - release 1.0.1: SIGNOFF PASS, and SIGNOFF PASS with --release; layout of r17, view check passes
