@@ -122,5 +122,8 @@ The tables of the hand-off and flow notes were written from this build with ``ma
 RUN=r18``. ``make runs-picture`` on this build wrote the same ``runs/layout.png`` as r17's, byte for
 byte.
 
+The CI script passed 5 of 5 on the tag ``v1.0.1`` (commit b9605d4), in a fresh clone with an
+empty home folder (7 min 57 s).
+
 Not run on this commit: ``make model``, which ran on the pipeline model's own commit 23eff2f with
 no error, and the pipeline model has not changed since.
