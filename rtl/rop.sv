@@ -287,6 +287,7 @@ module rop #(
     .clk(clk),
     .rst(core_rst),
     .test_en(test_en),
+    .scan_mode(scan_mode),
     .eng_own(eng_own),
     .pipe_ren(pipe_ren),
     .pipe_rslot(pipe_rslot),

@@ -11,6 +11,7 @@ module rop_tile_buffer #(
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_en,
+  input  logic                  scan_mode,
   input  logic [1:0]            eng_own,
 
   // pipeline read
@@ -62,6 +63,16 @@ module rop_tile_buffer #(
   logic [MACROS-1:0][63:0] macro_wdata;
   logic [MACROS-1:0][63:0] macro_wmask;
 
+  // Enables of the macros' clock gates. Pipeline read enables are taken as they are, since a slot
+  // can turn READY and serve the quad waiting at RD in the same clock, which a decode one clock
+  // earlier would miss. The gates' test enable is scan_mode, constant in both modes, so that every
+  // macro clock runs in shift and no scan_en path reaches a gate at speed.
+  logic [MACROS-1:0]       macro_rclk_en;
+  logic [MACROS-1:0]       macro_wclk_en;
+
+  assign macro_rclk_en = macro_ren;
+  assign macro_wclk_en = macro_wen;
+
   // pipeline write words and masks, kind 0 color and 1 depth
   logic [1:0][WORDS-1:0][63:0] pipe_word;
   logic [1:0][WORDS-1:0][63:0] pipe_mask;
@@ -108,9 +119,12 @@ module rop_tile_buffer #(
   // macros
   rop_sram_128x64 u_slot0_c0 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[0]),
     .ren(macro_ren[0]),
     .raddr(macro_raddr[0]),
     .rdata(macro_rdata[0]),
+    .wclk_en(macro_wclk_en[0]),
     .wen(macro_wen[0]),
     .waddr(macro_waddr[0]),
     .wdata(macro_wdata[0]),
@@ -119,9 +133,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_c1 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[1]),
     .ren(macro_ren[1]),
     .raddr(macro_raddr[1]),
     .rdata(macro_rdata[1]),
+    .wclk_en(macro_wclk_en[1]),
     .wen(macro_wen[1]),
     .waddr(macro_waddr[1]),
     .wdata(macro_wdata[1]),
@@ -130,9 +147,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_c2 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[2]),
     .ren(macro_ren[2]),
     .raddr(macro_raddr[2]),
     .rdata(macro_rdata[2]),
+    .wclk_en(macro_wclk_en[2]),
     .wen(macro_wen[2]),
     .waddr(macro_waddr[2]),
     .wdata(macro_wdata[2]),
@@ -141,9 +161,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_c3 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[3]),
     .ren(macro_ren[3]),
     .raddr(macro_raddr[3]),
     .rdata(macro_rdata[3]),
+    .wclk_en(macro_wclk_en[3]),
     .wen(macro_wen[3]),
     .waddr(macro_waddr[3]),
     .wdata(macro_wdata[3]),
@@ -152,9 +175,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_z0 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[4]),
     .ren(macro_ren[4]),
     .raddr(macro_raddr[4]),
     .rdata(macro_rdata[4]),
+    .wclk_en(macro_wclk_en[4]),
     .wen(macro_wen[4]),
     .waddr(macro_waddr[4]),
     .wdata(macro_wdata[4]),
@@ -163,9 +189,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_z1 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[5]),
     .ren(macro_ren[5]),
     .raddr(macro_raddr[5]),
     .rdata(macro_rdata[5]),
+    .wclk_en(macro_wclk_en[5]),
     .wen(macro_wen[5]),
     .waddr(macro_waddr[5]),
     .wdata(macro_wdata[5]),
@@ -174,9 +203,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_z2 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[6]),
     .ren(macro_ren[6]),
     .raddr(macro_raddr[6]),
     .rdata(macro_rdata[6]),
+    .wclk_en(macro_wclk_en[6]),
     .wen(macro_wen[6]),
     .waddr(macro_waddr[6]),
     .wdata(macro_wdata[6]),
@@ -185,9 +217,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot0_z3 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[7]),
     .ren(macro_ren[7]),
     .raddr(macro_raddr[7]),
     .rdata(macro_rdata[7]),
+    .wclk_en(macro_wclk_en[7]),
     .wen(macro_wen[7]),
     .waddr(macro_waddr[7]),
     .wdata(macro_wdata[7]),
@@ -196,9 +231,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_c0 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[8]),
     .ren(macro_ren[8]),
     .raddr(macro_raddr[8]),
     .rdata(macro_rdata[8]),
+    .wclk_en(macro_wclk_en[8]),
     .wen(macro_wen[8]),
     .waddr(macro_waddr[8]),
     .wdata(macro_wdata[8]),
@@ -207,9 +245,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_c1 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[9]),
     .ren(macro_ren[9]),
     .raddr(macro_raddr[9]),
     .rdata(macro_rdata[9]),
+    .wclk_en(macro_wclk_en[9]),
     .wen(macro_wen[9]),
     .waddr(macro_waddr[9]),
     .wdata(macro_wdata[9]),
@@ -218,9 +259,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_c2 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[10]),
     .ren(macro_ren[10]),
     .raddr(macro_raddr[10]),
     .rdata(macro_rdata[10]),
+    .wclk_en(macro_wclk_en[10]),
     .wen(macro_wen[10]),
     .waddr(macro_waddr[10]),
     .wdata(macro_wdata[10]),
@@ -229,9 +273,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_c3 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[11]),
     .ren(macro_ren[11]),
     .raddr(macro_raddr[11]),
     .rdata(macro_rdata[11]),
+    .wclk_en(macro_wclk_en[11]),
     .wen(macro_wen[11]),
     .waddr(macro_waddr[11]),
     .wdata(macro_wdata[11]),
@@ -240,9 +287,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_z0 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[12]),
     .ren(macro_ren[12]),
     .raddr(macro_raddr[12]),
     .rdata(macro_rdata[12]),
+    .wclk_en(macro_wclk_en[12]),
     .wen(macro_wen[12]),
     .waddr(macro_waddr[12]),
     .wdata(macro_wdata[12]),
@@ -251,9 +301,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_z1 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[13]),
     .ren(macro_ren[13]),
     .raddr(macro_raddr[13]),
     .rdata(macro_rdata[13]),
+    .wclk_en(macro_wclk_en[13]),
     .wen(macro_wen[13]),
     .waddr(macro_waddr[13]),
     .wdata(macro_wdata[13]),
@@ -262,9 +315,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_z2 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[14]),
     .ren(macro_ren[14]),
     .raddr(macro_raddr[14]),
     .rdata(macro_rdata[14]),
+    .wclk_en(macro_wclk_en[14]),
     .wen(macro_wen[14]),
     .waddr(macro_waddr[14]),
     .wdata(macro_wdata[14]),
@@ -273,9 +329,12 @@ module rop_tile_buffer #(
 
   rop_sram_128x64 u_slot1_z3 (
     .clk(clk),
+    .test_en(scan_mode),
+    .rclk_en(macro_rclk_en[15]),
     .ren(macro_ren[15]),
     .raddr(macro_raddr[15]),
     .rdata(macro_rdata[15]),
+    .wclk_en(macro_wclk_en[15]),
     .wen(macro_wen[15]),
     .waddr(macro_waddr[15]),
     .wdata(macro_wdata[15]),
@@ -332,6 +391,16 @@ module rop_tile_buffer #(
 
   for (genvar m = 0; m < 4; m++) begin : g_eng_read
     assign eng_rdata[64*m +: 64] = macro_rdata[{eng_read_slot, eng_read_depth, 2'(m)}];
+  end
+
+  // macro clock gates
+  // A port enabled at an edge finds its gate open at that edge: the gate passes the edge when its
+  // enable or scan_mode was high before it.
+  for (genvar i = 0; i < MACROS; i++) begin : g_gate_check
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) macro_ren[i] |-> macro_rclk_en[i] || scan_mode)
+      else $error("read port of macro %0d enabled with its clock gate closed", i);
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) macro_wen[i] |-> macro_wclk_en[i] || scan_mode)
+      else $error("write port of macro %0d enabled with its clock gate closed", i);
   end
 
   // port ownership

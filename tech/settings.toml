@@ -46,13 +46,13 @@ reason = "Flops and clock gates are LVT. The cycle budget assumes the LVT scan f
 buffers = ["BUFx4_ASAP7_75t_L", "BUFx8_ASAP7_75t_L", "BUFx12f_ASAP7_75t_L", "BUFx16f_ASAP7_75t_L", "BUFx24_ASAP7_75t_L"]
 inverters = ["CKINVDCx5p33_ASAP7_75t_L", "CKINVDCx8_ASAP7_75t_L", "CKINVDCx12_ASAP7_75t_L", "CKINVDCx16_ASAP7_75t_L"]
 root_buffer = "BUFx24_ASAP7_75t_L"
-gates = ["ICGx1_ASAP7_75t_L", "ICGx2_ASAP7_75t_L", "ICGx4_ASAP7_75t_L"]
+gates = ["ICGx1_ASAP7_75t_L", "ICGx5_ASAP7_75t_L"]
 
 [clock.reasons]
 buffers = "The tree builder takes these buffers. BUFx16f and BUFx24 also drive the macro clock branch, and BUFx4 the delay stages ahead of the register tree."
 inverters = "Listed with the tree's LVT cells, but the tree builder is given the buffers alone, so the flow places none of these."
 root_buffer = "The largest LVT buffer drives the root of each register tree, which fans out over the whole core."
-gates = "The RTL instantiates ICGx1 behind the wrapper rop_clock_gate. ICG* is barred from mapping, so no other gate enters the netlist."
+gates = "The RTL instantiates these behind the wrapper rop_clock_gate, and ICG* is barred from mapping, so no other gate enters the netlist. ICGx1 gates registers. ICGx5 gates each of the 32 register-file clock pins (drive option 5 of the wrapper): a pin is 25 fF, which an ICGx1 takes to about 190 ps of slew at TT against the 60 ps allowed, and to 155 ps of delay at SS. From the kit's TT tables, ICGx5 gives about 47 ps of slew into 28 fF, and ICGx4 about 56 ps, too close to the limit once the wire is added."
 
 # Cells that hold repair may add, in RVT
 [hold]
