@@ -20,8 +20,8 @@ layout_cmd = $(LAYOUT_TOOL) -no_init -exit $(1)
 # repair options of laypnr's own, sourced by the ECO stage
 LAYOUT_ECO_HOOK := tools/eco_repair.tcl
 
-# timer setting of laypnr's own, sourced by the hand-off view sessions
-LAYOUT_VIEWS_HOOK := tools/views_timer.tcl
+# timer setting of laypnr's own, sourced by every layout stage
+LAYOUT_TIMER_HOOK := tools/layout_timer.tcl
 
 # equivalence of a netlist against the RTL, run in the real folder $(1)
 EQUIV_REF_FLAGS = --top rop -G LANES=$(LANES) --remove-port scan_out
