@@ -10,7 +10,7 @@ VIEWS_DIR := $(OUT)/views
 SHIFT_SDC := constraints/shift.sdc
 BACK_THREADS := 8
 
-back_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(BACK_THREADS) SDC=$(FUNC_SDC)
+back_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(BACK_THREADS) SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK)
 
 # clock tree and repair
 CTS_STAMP := $(CTS_DIR)/inputs.sha
@@ -102,16 +102,16 @@ VIEW_CORNERS := SS TT FF
 VIEW_STAMP := $(VIEWS_DIR)/inputs.sha
 
 $(VIEW_STAMP): $(FINAL_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(LAYOUT_VIEWS_HOOK) $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_DB) --word "$(LAYOUT_VERSION)"
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_DB) --word "$(LAYOUT_VERSION)"
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
 	set -e; for corner in $(VIEW_CORNERS); do \
-		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(FINAL_DB) VIEW_CORNER=$$corner VIEW_MODE=func VIEWS_HOOK=$(LAYOUT_VIEWS_HOOK) \
+		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(FINAL_DB) VIEW_CORNER=$$corner VIEW_MODE=func \
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
 	done
 	set -e; for mode in func shift; do \
-		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FINAL_DB) VIEW_MODE=$$mode VIEWS_HOOK=$(LAYOUT_VIEWS_HOOK) \
+		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FINAL_DB) VIEW_MODE=$$mode \
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_sdc_$$mode.log; exit 1; }; \
 	done

@@ -9,14 +9,16 @@ file mkdir $results $reports
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# fast corner beside the slow one
-# setup.tcl links the slow views. The fast views are read on top and each corner gets a scene of
-# its own, so that hold is repaired where it is tightest.
-foreach lib $tech(lib,FF) {
+# fast and typical corners beside the slow one
+# setup.tcl links the slow views. The fast and typical views are read on top and each corner gets
+# a scene of its own, so that hold is repaired where it is tightest. The typical scene gives the
+# slew at the macro clock pins, which the specification bounds at TT.
+foreach lib [concat $tech(lib,FF) $tech(lib,TT)] {
     read_liberty $lib
 }
 define_scene ss -liberty $tech(lib,SS)
 define_scene ff -liberty $tech(lib,FF)
+define_scene tt -liberty $tech(lib,TT)
 source $tech(layer_rc)
 
 read_constraints $tech(margin,cts)
@@ -24,12 +26,14 @@ read_constraints $tech(margin,cts)
 # Clock nets are routed on M5, whose resistance is well below the platform's estimate for clocks.
 set_wire_rc -clock -layer M5
 
-# macro clock pins off the tree
-# The tree builder would put the register files on a macro tree of its own, clocked ahead of the
-# registers by whatever its balance leaves. Their clock pins come off the clock net here and get
-# a branch of their own once the register tree stands.
+# macro clock gates off the tree
+# Each register-file clock pin has a gate of its own, and the gates' clock pins are the ends of
+# the macro branch. The gates are found as the drivers of the macro clock pins. Their clock pins
+# come off the clock net here, so that the tree builder leaves them out of the register tree, and
+# get a branch of their own once the register tree stands.
 set macro_clock_pins {rclk wclk}
 set macro_iterms {}
+set gate_iterms {}
 set macro_clock_net ""
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -38,19 +42,31 @@ foreach inst [$block getInsts] {
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
             flow_fail "macro [$inst getName] has no clock on $pin"
         }
-        set net [[$iterm getNet] getName]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tech(clock_gates)} {
+            flow_fail "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        if {[llength [[$iterm getNet] getITerms]] != 2} {
+            flow_fail "the gate of [$inst getName]/$pin drives other pins too"
+        }
+        set gate_clock [[$driver getInst] findITerm CLK]
+        if {$gate_clock eq "NULL" || [$gate_clock getNet] eq "NULL"} {
+            flow_fail "the gate of [$inst getName]/$pin has no clock"
+        }
+        set net [[$gate_clock getNet] getName]
         if {$macro_clock_net eq ""} {
             set macro_clock_net $net
         } elseif {$net ne $macro_clock_net} {
-            flow_fail "macro clock pins sit on $macro_clock_net and $net"
+            flow_fail "macro clock gates sit on $macro_clock_net and $net"
         }
         lappend macro_iterms $iterm
+        lappend gate_iterms $gate_clock
     }
 }
 if {[llength $macro_iterms] != 2 * $macro_count} {
     flow_fail "found [llength $macro_iterms] macro clock pins, expected [expr {2 * $macro_count}]"
 }
-foreach iterm $macro_iterms {
+foreach iterm $gate_iterms {
     $iterm disconnect
 }
 
@@ -97,7 +113,7 @@ proc place_at {inst point} {
 }
 
 # macro branch
-# A driver in each pin channel takes the four clock pins of its macro pair (25 fF each), a driver
+# A driver in each pin channel takes the clock pins of the four gates of its macro pair, a driver
 # for each macro row feeds the channel drivers, and a branch root at the clock pin feeds the rows.
 set clock_port [$block findBTerm clk]
 set clock_port_net [$clock_port getNet]
@@ -119,14 +135,14 @@ set core [$block getCoreArea]
 set core_middle [lindex [center $core] 1]
 foreach side {north south} {
     set points {}
-    foreach iterm $macro_iterms {
+    foreach iterm $gate_iterms {
         set y [lindex [center [[$iterm getInst] getBBox]] 1]
         if {($side eq "north") == ($y > $core_middle)} {
             lappend points [list {*}[center [$iterm getBBox]] $iterm]
         }
     }
 
-    # The pins of one pair stand a channel apart, those of neighbouring pairs about 17 um.
+    # The gates of one pair stand in one channel, those of neighbouring pairs about 17 um apart.
     set channels {}
     set group {}
     foreach point [lsort -integer -index 0 $points] {
@@ -335,6 +351,22 @@ foreach scene {ss ff} {
     puts $summary [format "ring_clk_gap_%s_ps %.1f" $scene \
         [expr {[mean_clock_arrival clk $scene] - [mean_clock_arrival ring_clk $scene]}]]
 }
+set slews {}
+set pin_report [open $reports/cts_macro_pins.txt w]
+foreach iterm $macro_iterms {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    with_output_to_variable text {report_slews -scenes tt -digits 1 [get_pins $name]}
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        flow_fail "no slew at $name: $text"
+    }
+    set slew [expr {max($rise, $fall)}]
+    lappend slews $slew
+    puts $pin_report [format "%s slew_tt_ps %.1f arrival_ss_ps %.1f arrival_ff_ps %.1f" $name $slew \
+        [clock_arrival [get_pins $name] ss] [clock_arrival [get_pins $name] ff]]
+}
+close $pin_report
+puts $summary [format "macro_pin_slew_tt_ps %.1f .. %.1f (%d pins)" \
+    [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [llength $slews]]
 puts $summary "register_tree_delay_stages [llength $chain]"
 puts $summary "ring_clk_delay_stages $ring_stages"
 puts $summary "macro_hold_buffers [dict size $macro_hold_buffers]"

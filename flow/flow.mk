@@ -5,11 +5,11 @@
 FLOOR_DIR := $(OUT)/floorplan
 PLACE_DIR := $(OUT)/place
 FUNC_SDC := constraints/func.sdc
-FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/stage_tables.tcl
+FLOW_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/stage_tables.tcl $(LAYOUT_TIMER_HOOK)
 # the technology set-up, whose layer values every stage's estimates use
 TECH_FILES = $(TECH_TCL) $(dir $(TECH_TCL))set_layer_rc.tcl
 
-layout_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=4 SDC=$(FUNC_SDC)
+layout_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=4 SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK)
 
 # floorplan, pins, taps, scan flops and power grid
 FLOOR_STAMP := $(FLOOR_DIR)/inputs.sha

@@ -26,6 +26,48 @@ global_placement -timing_driven -routability_driven -density $place_density \
 write_db $results/global_place.odb
 write_def $results/global_place.def
 
+# register-file clock gates
+# The gate of each macro clock pin is found as the pin's driver and moved into the pin channel
+# beside the pin, just outside the macro's halo, before legalization. The clock stage takes the
+# gates' clock pins as the ends of the macro branch.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set gate_clearance [expr {round(($macro_halo + 0.27) * $dbu)}]
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro_box [$inst getBBox]
+    set macro_middle [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            flow_fail "macro [$inst getName] has no net on $pin"
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tech(clock_gates)} {
+            flow_fail "[$inst getName]/$pin is not driven by a clock gate"
+        }
+        set gate [$driver getInst]
+        set pin_box [$iterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set side [expr {$pin_x > $macro_middle ? 1 : -1}]
+        set gate_width [[$gate getMaster] getWidth]
+        set gate_height [[$gate getMaster] getHeight]
+        if {$side > 0} {
+            set x [expr {[$macro_box xMax] + $gate_clearance}]
+        } else {
+            set x [expr {[$macro_box xMin] - $gate_clearance - $gate_width}]
+        }
+        $gate setLocation $x [expr {$pin_y - $gate_height / 2}]
+        $gate setPlacementStatus PLACED
+        lappend macro_gates [list $gate $iterm $side]
+    }
+}
+if {[llength $macro_gates] != 2 * $macro_count} {
+    flow_fail "found [llength $macro_gates] macro clock gates, expected [expr {2 * $macro_count}]"
+}
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
@@ -34,6 +76,28 @@ detailed_placement
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement: $message"
 }
+
+# Each gate must still stand in its pin channel once legal.
+set channel_width [expr {round($pin_channel * $dbu)}]
+set report [open $reports/place_macro_gates.txt w]
+foreach entry $macro_gates {
+    lassign $entry gate iterm side
+    set gate_box [$gate getBBox]
+    set macro_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    if {$side > 0} {
+        set inside [expr {[$gate_box xMin] - [$macro_box xMax]}]
+    } else {
+        set inside [expr {[$macro_box xMin] - [$gate_box xMax]}]
+    }
+    set rise [expr {([$gate_box yMin] + [$gate_box yMax]) / 2 - ([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    puts $report [format "%s %s/%s channel_offset_um %.3f pin_dy_um %.3f" [$gate getName] \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [expr {$inside / double($dbu)}] [expr {$rise / double($dbu)}]]
+    if {$inside < 0 || $inside + [$gate_box dx] > $channel_width} {
+        flow_fail "clock gate [$gate getName] left the pin channel of [[$iterm getInst] getName]"
+    }
+}
+close $report
 check_macros
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $reports/place_pdn_$net.rpt} message]} {

@@ -52,6 +52,9 @@ if {[info exists ::env(STAGE_INPUT)]} {
 set_dont_use $tech(dont_use)
 source $tech(layer_rc)
 
+# The timer's own settings, which hold every stage to the sign-off's reading of a gate's inputs
+source [flow_file TIMER_HOOK]
+
 # Routing layers need the tracks, which the floorplan stage makes.
 proc set_layers {} {
     set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]

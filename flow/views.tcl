@@ -3,12 +3,6 @@
 
 source $::env(FLOW_DIR)/setup.tcl
 
-# The timer's own settings for the views, where the flow gives them: the models are held to the
-# sign-off's reading of the flat block.
-if {[info exists ::env(VIEWS_HOOK)] && $::env(VIEWS_HOOK) ne ""} {
-    source [flow_file VIEWS_HOOK]
-}
-
 set results [flow_env RESULT_DIR]
 set reports [flow_env REPORT_DIR]
 file mkdir $results $reports
