@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-views
+.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -65,8 +65,13 @@ check-lanes2: $(CELL_MODELS)
 	$(PYTHON) scripts/lanes2_bench.py --wrapper tests/lanes2/rop_tb_lanes2.sv --models $(CELL_MODELS) \
 		--simulator "$(CHECK_RTL_SIM) rop_tb_lanes2" --work $(CHECKS_DIR)/lanes2
 
+# the testbench on the RTL with every register-file clock gate watched at its gated clock
+check-gating: $(CELL_MODELS)
+	$(PYTHON) scripts/gating_bench.py --wrapper tests/gating/rop_tb_gating.sv --models $(CELL_MODELS) \
+		--simulator "$(CHECK_RTL_SIM) rop_tb_gating" --work $(CHECKS_DIR)/gating
+
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-views
+CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
