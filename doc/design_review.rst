@@ -158,6 +158,57 @@ Second review
        credit only once the beat is visible to every client (integration rule).
      - Bench ``credits`` and ``commands`` (flush completion against returned credits).
 
+Review of release 1.1
+=====================
+
+Release 1.1 gates each register-file clock pin by its own enable. The plan's new section was read
+by a reviewer with no part in the change, who worked cases through it, and it carries the fix of
+each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The wrapper's ICGx1 drives a 25 fF macro clock pin with about 190 ps of slew at TT (60 ps
+       allowed) and 155 ps of delay at SS, beyond the macro's characterized 227 ps of clock slew.
+     - serious
+     - The 32 macro gates take ICGx5 through the drive option of ``rop_clock_gate``, listed with
+       its reason in the technology set-up.
+     - Clock stage report of the slew at every macro clock pin at TT (``cts_macro_pins.txt``,
+       33 to 35 ps at the clock stage); the sign-off's ``clocks`` and ``electrical`` checks.
+   * - G2
+     - A quad waits at RD for its tile's load. The slot turns READY and the quad reads in the same
+       clock. A read enable decoded a clock earlier sees the engine owning the slot, the gate stays
+       closed and ZT takes stale data, and no assertion fires.
+     - serious
+     - Pipeline read enables stay combinational from RD, and so do the write enables.
+     - The assertion in ``rop_tile_buffer``, on in every bench run, that each enabled port's gate
+       enable is high at that edge; ``make check-gating``, which sees each enabled edge on the
+       gated clock net and counts 96 quads over the 12 bench runs that read in the clock in which
+       their slot turned READY. With the read gate enables decoded a clock earlier, the
+       assertion fired 5,184 times on the workload run and the check failed 11 of 12 runs.
+   * - G3
+     - The clock stage wants all 32 macro clock pins on one net and stops once they sit behind 32
+       gates. If that is relaxed, the gates join the register tree and the lead at FF stays near
+       -70 ps.
+     - serious
+     - The macro branch ends at the gates' clock pins, found as the drivers of the macro clock
+       pins, and the lead is measured at the macro pins.
+     - Clock stage report of the lead at SS and FF at the macro pins; the sign-off's hold check
+       on the 2,304 macro inputs.
+   * - G4
+     - ``scan_en`` into the macro gates' test enable gets about 214 ps for its whole tree in
+       functional mode, a path of the kind that failed at the first synthesis.
+     - minor
+     - The macro gates take ``scan_mode``, constant in both modes.
+     - The sign-off's ``constrained`` and ``slack`` checks in ``func``.
+
 Mutants
 =======
 

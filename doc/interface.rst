@@ -152,7 +152,8 @@ sampled or launched on the rising edge of ``clk``; the ring ports use ``ring_clk
      - in
      - 1
      - clk
-     - Test mode. Held at 0 in functional operation.
+     - Test mode. Held at 0 in functional operation. Opens every clock gate of the tile
+       buffer's macros.
    * - ``scan_in``
      - in
      - 8
@@ -684,3 +685,6 @@ Scan
 In ``shift`` mode ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 10 ns with the same
 phase. Eight chains run from ``scan_in[k]`` to ``scan_out[k]``; the ``ring_clk`` flops end chain 7
 behind a lockup latch. In functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+The clock of each tile-buffer macro port runs only in the clocks in which the port is read or
+written, and in every clock while ``scan_mode`` is 1.

@@ -214,11 +214,40 @@ Full scan uses eight chains of about equal length. The ``ring_clk`` flops sit at
 and ``scan_mode`` are 1, and every clock gate passes the clock through its test enable. Clock
 gates are the ASAP7 ICG cells behind the wrapper ``rop_clock_gate``.
 
-The 32 macro clock pins sit on their own branch of the ``clk`` tree and are clocked at least
-50 ps ahead of the registers that drive them at FF, about 85 ps at SS. The macro inputs need
-55 ps of hold at every corner (the typical-only view derated by 10%), and without the lead
-their 2,304 inputs would take several hold buffers each. The paths into the macros use about
-420 ps of the cycle and can give up the lead, and the read path gains it.
+The 32 macro clock pins are clocked at least 50 ps ahead of the registers that drive them at FF,
+about 85 ps at SS. The macro inputs need 55 ps of hold at every corner (the typical-only view
+derated by 10%), and without the lead their 2,304 inputs would take several hold buffers each.
+The paths into the macros use about 420 ps of the cycle and can give up the lead, and the read
+path gains it.
+
+Register-file clock gating
+--------------------------
+
+Each macro clock pin has a gate of its own inside ``rop_sram_128x64``: ``rclk`` runs in the
+clocks in which the macro is read and ``wclk`` in those in which it is written. A gate's enable is
+its port's enable, taken as it is. The pipeline's read enable must stay combinational from RD,
+because a slot can turn READY and serve the quad waiting at RD in the same clock, and a decode
+one clock earlier would leave the gate closed and give ZT stale data. A read port whose clock
+stops keeps its last read word, as it does with ``ren`` low, so the function is unchanged.
+Write enables could be decoded a clock earlier and registered beside the gates, since nothing
+stalls them, but their paths have room (below), so they are not.
+
+A macro pin is 25 fF. An ICGx1 drives it with about 190 ps of slew at TT against the 60 ps
+allowed, so the macro gates take ICGx5 through the wrapper's drive option (technology set-up,
+clock gates). Their test enable is ``scan_mode``, which is constant in both modes, so every macro
+clock runs in shift and no ``scan_en`` path reaches a macro gate at speed.
+
+The gates stand in their macro pair's pin channel beside the pins that they drive, and their
+clock pins are the ends of the macro branch of the ``clk`` tree. The lead is measured at the
+macro pins, below the gates, and the delay stages ahead of the register tree absorb the gate's
+delay. A gate's own clock input therefore leads the launching registers by the lead plus the
+gate's delay, about 140 ps at SS, and its enable must meet the ICG's 63 ps of setup before that.
+The read enables still had 332 ps of slack at placement with ideal clocks, so they fit.
+
+Each enabled port edge is checked in every bench run. An assertion in ``rop_tile_buffer`` ties
+each port's enable to its gate's enable, and ``make check-gating`` watches the gated clock nets
+themselves, counts each pin's duty and counts the quads that read in the clock in which their
+slot turns READY.
 
 Budgets
 =======
@@ -298,10 +327,50 @@ each on a 40 um pitch with a 16 um pad area, so that two straps of each rail lie
 wherever the bump field falls.
 
 Each macro adds 2.5 mW to its Liberty power in the specification's IR budget. The Liberty view
-alone charges 1.345 pJ on every edge of ``rclk`` and ``wclk``, which run on every clock, so a
-macro draws about 8.6 mW in all, about 12 mA per rail, far more than the 3.6 mA that the first
+alone charges 1.345 pJ on every edge of ``rclk`` and ``wclk``. Ungated, as up to release 1.0.1,
+a macro drew about 8.6 mW in all, about 12 mA per rail, far more than the 3.6 mA that the first
 plan assumed (run r05). Static IR drop is held to 3% per rail, and the sign-off measures it with
 the bumps as feed points.
+
+Power
+=====
+
+Release 1.0.1 drew 169.6 mW on the workload at TT, 137.3 mW of it in the register files (run
+r18). Of those 137.3 mW, 40 mW are the 16 x 2.5 mW that the sign-off adds, and the 32 clock pins
+take 32 x 2 x 1.345 pJ x 1.1 GHz = 94.7 mW. The other 2.6 mW are the macros' data pins and
+leakage.
+
+With each pin gated by its own enable, the clock pins draw 94.7 mW times their mean duty. Our
+first estimate took each read and write pin of the render slot to run on about half the clocks
+and the engine's slot on about a quarter, which gave about 36 mW at the clock pins, 78 mW in the
+register files and 110 mW for the block. The duty measured on the workload run, over the
+window from its first to its last accepted word that the sign-off's power check also uses
+(45.0 to 2,743.8 ns, 2,970 clocks), is lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Read duty
+     - Write duty
+   * - Slot 0 (C0, C1, Z0, Z1)
+     - 34.3%
+     - 38.6%
+   * - Slot 0 (C2, C3, Z2, Z3)
+     - 34.3%
+     - 38.5%
+   * - Slot 1 (all eight)
+     - 21.6%
+     - 25.9%
+   * - Mean of the 32 pins
+     - 27.9%
+     - 32.2%
+
+The mean over all 32 pins is 30.1% (``make check-gating``), so the clock pins should draw
+94.7 x 0.301 = 28.5 mW, the register files 40 + 28.5 + 2.6 = 71.1 mW and the block
+169.6 - 94.7 + 28.5 = 103.4 mW. The 32 gates and their clock wires add well under 1 mW. The
+targets of release 1.1 are at most 90 mW in the register files and 125 mW for the block, on the
+same run at TT.
 
 Wire estimates
 ==============

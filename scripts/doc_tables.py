@@ -539,7 +539,7 @@ def clock_tree_table(build):
     for line in read_text(path).splitlines():
         if line.startswith("=="):
             break
-        found = re.fullmatch(r"(\w+) (-?[0-9.]+)(?: \.\. (-?[0-9.]+)| \((\d+) registers\))?", line.strip())
+        found = re.fullmatch(r"(\w+) (-?[0-9.]+)(?: \.\. (-?[0-9.]+))?(?: \((\d+) (?:registers|pins)\))?", line.strip())
         if not found:
             fail(f"{path}: unparsed summary line '{line}'")
         key, first, last, count = found.groups()
@@ -566,7 +566,9 @@ def clock_tree_table(build):
                         "Macro lead (ps)"], rows)
     stages = f"{value('register_tree_delay_stages')[0]:.0f}"
     ring_stages = f"{value('ring_clk_delay_stages')[0]:.0f}"
-    return table, stages, ring_stages
+    low, high, pins = value("macro_pin_slew_tt_ps")
+    slew = f"{low:.1f} to {high:.1f} ps at TT over the {pins} macro clock pins"
+    return table, stages, ring_stages, slew
 
 
 def views_table(build):
@@ -754,7 +756,7 @@ def main():
     dont_use, cells, tech_margins, layer_fit, margins = tech_tables(build, settings, fit)
     wns, margin_check = stage_tables(build, report_path, report, margins)
     rc, misses = rc_table(build)
-    tree, register_stages, ring_stages = clock_tree_table(build)
+    tree, register_stages, ring_stages, macro_slew = clock_tree_table(build)
     pins, signal_pins = pin_table(build)
     clocks, budgets = sdc_tables(repository_file("constraints/func.sdc", stamped), "constraints/func.sdc")
     summary, slack, figures = signoff_tables(build, report, report_path, differing, args.note)
@@ -762,7 +764,8 @@ def main():
     rc += "\n" + (f"Outside {rc_correlation.LIMIT_PCT:g}% in this run: {', '.join(misses)}.\n" if misses
                   else f"Every layer is within {rc_correlation.LIMIT_PCT:g}% in this run.\n")
     tree += (f"\nThe register tree has {register_stages} delay stages between the clock port and its root, and "
-             f"``ring_clk`` has {ring_stages}.\n")
+             f"``ring_clk`` has {ring_stages}. Each macro clock pin is driven by its own clock gate, and the slew there "
+             f"is {macro_slew}.\n")
     run = (f".. |run| replace:: {args.run}\n"
            f".. |commit| replace:: {commit}\n"
            f".. |verdict| replace:: SIGNOFF {report['verdict']}\n")
