@@ -9,16 +9,16 @@ file mkdir $results $reports
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-# fast and typical corners beside the slow one
-# setup.tcl links the slow views. The fast and typical views are read on top and each corner gets
-# a scene of its own, so that hold is repaired where it is tightest. The typical scene gives the
-# slew at the macro clock pins, which the specification bounds at TT.
-foreach lib [concat $tech(lib,FF) $tech(lib,TT)] {
+# fast corner beside the slow one
+# setup.tcl links the slow views. The fast views are read on top and each corner gets a scene of
+# its own, so that hold is repaired where it is tightest. The typical views are read here too,
+# ahead of the fast ones, since no view can be read once the scenes stand. Their scene joins at
+# the end.
+foreach lib [concat $tech(lib,TT) $tech(lib,FF)] {
     read_liberty $lib
 }
 define_scene ss -liberty $tech(lib,SS)
 define_scene ff -liberty $tech(lib,FF)
-define_scene tt -liberty $tech(lib,TT)
 source $tech(layer_rc)
 
 read_constraints $tech(margin,cts)
@@ -328,6 +328,12 @@ foreach clock {clk ring_clk} {
         }
     }
 }
+
+# typical corner
+# The specification bounds the slew at the macro clock pins at TT. The typical scene joins once
+# the tree and its repairs stand, so that they see the slow and fast corners alone.
+define_scene tt -liberty $tech(lib,TT)
+estimate_parasitics -placement
 
 # summary
 set summary [open $reports/cts.txt w]

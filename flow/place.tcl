@@ -18,9 +18,9 @@ connect_supplies
 check_constraints $reports/place_check_setup.rpt
 
 # global placement
-# Routability aims at 90% of the routing capacity. The repair and hold buffers added after
-# placement land among the cells, and with a full aim single gcell edges in the band between the
-# macro rows ended over capacity on M2.
+# Routability aims below the full routing capacity (place_routability_target). The repair and
+# hold buffers added after placement land among the cells, and with a full aim single gcell edges
+# in the band between the macro rows ended over capacity on M2.
 global_placement -timing_driven -routability_driven -density $place_density \
     -routability_target_rc_metric $place_routability_target
 write_db $results/global_place.odb

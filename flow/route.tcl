@@ -44,14 +44,17 @@ proc report_stage {name} {
 }
 
 # routing capacity
-# M2 carries the cell pin access and the vias down to the M1 rails, so half of it is held back.
+# M2 carries the cell pin access and the vias down to the M1 rails, so most of half of it is held
+# back. At a full half, the netlist with the register-file gates left one edge in the band between
+# the macro rows a track over, beside an M5 strap pair whose via stacks take M2 and M4 tracks
+# there, although the router had free M2 tracks at that edge (GRT-9010).
 # The congestion map puts the overflow in the macro pin channels, where the 420 pins of a pair
 # fan out vertically on M3. M3 is therefore held back less than the usual 0.3, and the channels
 # get no extra cut of their own, which only moved the overflow into them. Over the macro rows M6
 # is the one horizontal signal layer above the macros' obstructions, so every net that crosses a
 # row between two pin channels takes it. Single gcells there ended one track over with 10% held
 # back, and the detailed router has never left an M6 marker, so M6 keeps its full capacity.
-set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.20
 set_global_routing_layer_adjustment M4-M5 0.10
 set_global_routing_layer_adjustment M6 0.0
@@ -90,7 +93,12 @@ report_stage grt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
+# The delay cells are freed for hold repair, as in the clock stage. With plain buffers alone the
+# netlist with the register-file gates took 3,613 of them here, and one gcell edge in the band
+# between the macro rows ended a track over capacity.
+unset_dont_use $tech(hold_buffers)
 repair_timing -hold -hold_margin 6
+set_dont_use $tech(dont_use)
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report

@@ -41,7 +41,9 @@ set tap_distance 25
 
 # placement
 set place_density 0.70
-set place_routability_target 0.85
+# The routability aim came down from 0.85 to 0.80 when the netlist with the register-file clock
+# gates left one M2 edge in the band between the macro rows over capacity at global route.
+set place_routability_target 0.80
 
 # scan
 set scan_chains 8
