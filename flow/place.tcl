@@ -33,6 +33,7 @@ write_def $results/global_place.def
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set gate_clearance [expr {round(($macro_halo + 0.27) * $dbu)}]
+set channel_width [expr {round($pin_channel * $dbu)}]
 set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -68,6 +69,81 @@ if {[llength $macro_gates] != 2 * $macro_count} {
     flow_fail "found [llength $macro_gates] macro clock gates, expected [expr {2 * $macro_count}]"
 }
 
+# test enable of the macro gates
+# scan_mode opens every macro gate. On the port's own buffer the 32 gates along both macro rows
+# gave its net 127 ps of slew at SS, which the sign-off's timer carries through the gates where
+# scan_mode is held constant, so that the block's timing model read one output 5.1 ps early
+# (run r19). A buffer in each pin channel takes the gates there, and a buffer beside the port's
+# own drives those, so that the port's net stays as short as it was before the gates.
+set mode_loads [[[$block findBTerm scan_mode] getNet] getITerms]
+if {[llength $mode_loads] != 1 || [[[lindex $mode_loads 0] getInst] getMaster] ne [$db findMaster $port_buffer_cell]} {
+    flow_fail "scan_mode does not drive its port buffer alone"
+}
+set port_buffer [[lindex $mode_loads 0] getInst]
+set test_buffer [$db findMaster $scan_enable_buffer]
+set test_root [odb::dbInst_create $block $test_buffer macro_gate_test_root]
+set test_net [odb::dbNet_create $block macro_gate_test_root_out]
+[$test_root findITerm A] connect [[$port_buffer findITerm Y] getNet]
+[$test_root findITerm Y] connect $test_net
+$test_root setLocation [[$port_buffer getBBox] xMin] [[$port_buffer getBBox] yMin]
+$test_root setPlacementStatus PLACED
+$test_root setDoNotTouch 1
+set channels [dict create]
+foreach entry $macro_gates {
+    set gate [lindex $entry 0]
+    set enable [$gate findITerm SE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL"} {
+        flow_fail "clock gate [$gate getName] has no test enable"
+    }
+    set macro_box [[[lindex $entry 1] getInst] getBBox]
+    set edge [expr {[lindex $entry 2] > 0 ? [$macro_box xMax] : [$macro_box xMin] - $channel_width}]
+    set key [expr {round(double($edge) / $dbu)}],[expr {[$macro_box yMin] > [[$block getCoreArea] yMin] + 1 ? 1 : 0}]
+    dict lappend channels $key $enable
+}
+set index 0
+foreach key [lsort [dict keys $channels]] {
+    set name macro_gate_test_$index
+    set buffer [odb::dbInst_create $block $test_buffer $name]
+    set net [odb::dbNet_create $block ${name}_out]
+    [$buffer findITerm A] connect $test_net
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach enable [dict get $channels $key] {
+        $enable disconnect
+        $enable connect $net
+        set box [[$enable getInst] getBBox]
+        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set count [llength [dict get $channels $key]]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr index
+}
+
+# Buffers that placement had put on the old net and that now drive nothing go.
+set removed 1
+set spent 0
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$inst isDoNotTouch] || ![string match BUF* [$master getName]]} continue
+        set output [$inst findITerm Y]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set net [$output getNet]
+        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr spent
+            set removed 1
+        }
+    }
+}
+puts "macro gate test enables: $index buffers, $spent spent buffers removed"
+
 # repair and legalization
 estimate_parasitics -placement
 repair_design
@@ -78,7 +154,6 @@ if {[catch {check_placement -verbose} message]} {
 }
 
 # Each gate must still stand in its pin channel once legal.
-set channel_width [expr {round($pin_channel * $dbu)}]
 set report [open $reports/place_macro_gates.txt w]
 foreach entry $macro_gates {
     lassign $entry gate iterm side
