@@ -93,11 +93,11 @@ fails it writes the routed database through unchanged, so its row then repeats t
 layout timed in one corner a session. Run r12 showed it repairing a route with planted
 violations.
 
-The layout tool's timer, which every stage uses, by default treats a gate's inputs on the same
-net as switching together. The sign-off's timer takes them one at a time. On the release layout
-that made one gate on the ``quad_ready`` path 6.2 ps faster than the sign-off reads it, in the
-minimum delay at SS (run r17). The stages keep the default, so their hold repair may see some
-paths as shorter than the sign-off does. The hand-off views take the inputs one at a time.
+The layout tool's timer by default treats a gate's inputs on the same net as switching together.
+The sign-off's timer takes them one at a time. On the layout of release 1.0 that made one gate on
+the ``quad_ready`` path 6.2 ps faster than the sign-off reads it, in the minimum delay at SS (run
+r17). Since release 1.1 every stage takes the inputs one at a time, through the timer hook that
+``tools/README.rst`` describes, so the stages' hold repair reads those paths as the sign-off does.
 
 Margins against the loss
 ------------------------

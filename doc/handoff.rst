@@ -23,9 +23,9 @@ session for each corner in the functional mode (``func``) and one at SS in the s
 (``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
 without their ``set_driving_cell`` lines, which the timing model would otherwise count into
 every arc. The timing models take the inputs of a gate one at a time, as the sign-off's timer
-does. The layout tool's timer by default treats inputs on the same net as switching together,
-and in run r17 that made the SS model's ``quad_ready`` hold 6.2 ps shorter than the flat block
-(a gate with two inputs on one net). It takes the clocks as propagated through the built tree, extracts the parasitics
+and every layout stage do. The layout tool's timer by default treats inputs on the same net as
+switching together, and in run r17 that made the SS model's ``quad_ready`` hold 6.2 ps shorter
+than the flat block (a gate with two inputs on one net). It takes the clocks as propagated through the built tree, extracts the parasitics
 from the kit's extraction rules and writes the SPEF and the constraints. The
 functional sessions write the Liberty timing model of the block at their corner, and the SS
 session also writes the abstract LEF and the netlist without fillers and taps. The GDS is the
@@ -68,11 +68,14 @@ synchronizer by a maximum delay, with no hold requirement.
 Clock tree
 ----------
 
-Each clock has one register tree from its pin. The 32 clock pins of the register files hang on a
-branch of their own from the ``clk`` pin, clocked ahead of the registers that drive them, which
-saves the hold buffers that their inputs would otherwise need. The specification asks for a lead
-of at least 50 ps at FF (*pileus-ROP specification*, Clocks, resets and test). The table is the
-clock-tree stage's report, with wires estimated from the placement. The port-register skew is the
+Each clock has one register tree from its pin. Each of the 32 clock pins of the register files
+has a clock gate of its own in its macro pair's pin channel, which passes the clock only in the
+clocks in which that port is read or written. The gates hang on a branch of their own from the
+``clk`` pin, so the macro pins are clocked ahead of the registers that drive them, which saves
+the hold buffers that their inputs would otherwise need. The specification asks for a lead of at
+least 50 ps at FF, measured at the macro pins below the gates (*pileus-ROP specification*,
+Clocks, resets and test). The table is the clock-tree stage's report, with wires estimated from
+the placement. The port-register skew is the
 largest distance of a port register's clock arrival from the mean, which the budgets count
 from.
 
@@ -176,19 +179,19 @@ These are known as well:
   first is met only when the R/C table above shows no miss. The estimate reads high on M6 and M7,
   where the global router lifts wire that the detailed router keeps on M2, M4 and M5, and the
   correlation factors were fitted to two routes of the r11 placement. On the present placement
-  they miss 7 of 14 figures, so this target is not met.
+  they miss 3 of 14 figures, so this target is not met.
 - The check of these views against the final database (``make check-views``) passes. It
   compares every port group of each corner's model against the flat block within 5 ps, and each
-  mode's SDC against the sign-off's WNS within 2 ps (*r18: release run 1.0.1*, View check).
+  mode's SDC against the sign-off's WNS within 2 ps. In run r20 the models were within 4.7 ps
+  (``scan_in`` setup at SS) and the SDCs within 1.1 ps (*r20: release run 1.1*, View check).
 
   - The model cannot hold the reset pins' bound, because that bound ignores clock latency. They
     are compared as the least slack plus clock arrival over the registers they reach, and land
-    within 3.7 ps.
+    within 3.8 ps.
   - The shift-mode SDC is timed with the clock-gate copies that the integration rules describe.
   - The check compares obstructions by layer extent only, and the SPEF by net capacitance only.
 
-- The README's list of known weaknesses holds the rest, among them the hold slack of +2.8 ps at
-  FF on scan inputs and the register files' ungated clocks.
+- The README's list of known weaknesses holds the rest.
 
 Rebuilding the views
 ====================

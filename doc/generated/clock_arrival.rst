@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 272.4
-     - 204.5
-     - 166.3
+     - 290.4
+     - 216.5
+     - 174.3
    * - ``ring_clk``
-     - 268.0
-     - 199.2
-     - 159.4
+     - 300.3
+     - 222.7
+     - 177.5

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,27 +11,27 @@
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 265.2
-     - 16.0 (3,064 registers)
-     - 137.1 to 155.0
-     - 118.5
+     - 286.2
+     - 9.8 (3,064 registers)
+     - 151.2 to 169.6
+     - 125.5
    * - ``clk``
      - FF
-     - 158.0
-     - 9.5 (3,064 registers)
-     - 83.0 to 99.7
-     - 65.8
+     - 168.5
+     - 7.1 (3,064 registers)
+     - 89.6 to 106.8
+     - 69.9
    * - ``ring_clk``
      - SS
-     - 263.9
-     - 4.1 (68 registers)
+     - 296.9
+     - 2.8 (68 registers)
      -
      -
    * - ``ring_clk``
      - FF
-     - 154.2
-     - 3.3 (68 registers)
+     - 173.3
+     - 2.2 (68 registers)
      -
      -
 
-The register tree has 2 delay stages between the clock port and its root, and ``ring_clk`` has 5.
+The register tree has 3 delay stages between the clock port and its root, and ``ring_clk`` has 6. Each macro clock pin is driven by its own clock gate, and the slew there is 33.3 to 34.4 ps at TT over the 32 macro clock pins.

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,21 +11,21 @@
    * - Core
      - 181.44 x 120.96 um
    * - Cells after synthesis
-     - 44,738
+     - 44,663
    * - Placed cells, with tree, repair, hold and tap cells
-     - 53,934
+     - 53,685
    * - Registers
      - 11,248
    * - Cell area, register-file area
-     - 8,473.1 um2, 4,494.3 um2
+     - 8,453.5 um2, 4,494.3 um2
    * - Utilization of the core
-     - 59.7%
+     - 59.6%
    * - Signal wire, vias
-     - 421.0 mm, 554,870
+     - 423.7 mm, 556,297
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 272.4 ps, 36.2 ps, 17.4 ps
+     - 300.3 ps, 38.7 ps, 26.4 ps
    * - Sustained rate, two layers per tile (window, whole stream)
      - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,49 +14,49 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 90.44
-   * - ``stat_stall_tile``
-     - output
-     - west
-     - M4
-     - 1
-     - 80.84
+     - 0.78 to 92.69
    * - ``stat_stall_hazard``
      - output
      - west
      - M4
      - 1
-     - 80.94
-   * - ``quad_valid``
-     - input
+     - 79.31
+   * - ``stat_stall_tile``
+     - output
      - west
      - M6
      - 1
-     - 81.81
-   * - ``quad_ready``
-     - output
-     - west
-     - M4
-     - 1
-     - 81.90
-   * - ``stat_idle``
-     - output
-     - west
-     - M4
-     - 1
-     - 82.48
-   * - ``stat_flush_done``
-     - output
-     - west
-     - M4
-     - 1
-     - 83.44
+     - 79.50
    * - ``stat_retire``
      - output
      - west
      - M4
      - 1
-     - 88.43
+     - 81.04
+   * - ``quad_valid``
+     - input
+     - west
+     - M4
+     - 1
+     - 81.32
+   * - ``quad_ready``
+     - output
+     - west
+     - M6
+     - 1
+     - 81.42
+   * - ``stat_flush_done``
+     - output
+     - west
+     - M6
+     - 1
+     - 82.58
+   * - ``stat_idle``
+     - output
+     - west
+     - M4
+     - 1
+     - 83.34
    * - ``scan_in``
      - input
      - north
@@ -68,62 +68,62 @@
      - north
      - M5, M7
      - 32
-     - 51.47 to 62.89
+     - 50.80 to 64.40
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 53.58 to 65.20
+     - 53.14 to 65.87
    * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 55.12
-   * - ``ring_out_valid``
-     - output
-     - north
-     - M7
-     - 1
-     - 59.92
+     - 54.83
    * - ``ring_in_valid``
      - input
      - north
-     - M7
+     - M5
      - 1
-     - 60.18
-   * - ``ring_rst_n``
-     - input
-     - north
-     - M7
-     - 1
-     - 65.30
-   * - ``rst_n``
-     - input
+     - 63.56
+   * - ``ring_out_valid``
+     - output
      - north
      - M5
      - 1
-     - 65.48
-   * - ``scan_mode``
-     - input
-     - north
-     - M5
-     - 1
-     - 65.58
+     - 65.68
    * - ``scan_en``
      - input
      - north
      - M5
      - 1
-     - 65.68
+     - 66.25
+   * - ``ring_rst_n``
+     - input
+     - north
+     - M7
+     - 1
+     - 67.47
+   * - ``rst_n``
+     - input
+     - north
+     - M5
+     - 1
+     - 67.50
    * - ``scan_out``
      - output
      - north
      - M5, M7
      - 8
-     - 67.79 to 68.27
+     - 67.79 to 68.24
    * - ``clk``
+     - input
+     - north
+     - M5
+     - 1
+     - 68.36
+   * - ``scan_mode``
      - input
      - north
      - M7
@@ -134,49 +134,49 @@
      - east
      - M4, M6
      - 256
-     - 42.26 to 80.53
+     - 39.57 to 78.61
    * - ``l2_rsp_data``
      - input
      - east
      - M4, M6
      - 256
-     - 47.12 to 88.34
-   * - ``l2_req_credit``
-     - input
-     - east
-     - M4
-     - 1
-     - 81.90
+     - 43.60 to 88.43
    * - ``l2_req_valid``
+     - output
+     - east
+     - M6
+     - 1
+     - 83.09
+   * - ``l2_rsp_credit``
      - output
      - east
      - M4
      - 1
-     - 82.00
+     - 83.24
    * - ``l2_req_load``
      - output
      - east
      - M4
      - 1
-     - 82.28
+     - 83.34
    * - ``l2_req_addr``
      - output
      - east
      - M4, M6
      - 27
-     - 82.45 to 87.82
-   * - ``l2_rsp_credit``
-     - output
+     - 83.47 to 87.85
+   * - ``l2_req_credit``
+     - input
      - east
      - M6
      - 1
-     - 83.22
+     - 85.39
    * - ``l2_rsp_valid``
      - input
      - east
      - M4
      - 1
-     - 88.43
+     - 88.04
    * - ``VDD``
      - inout
      - over the die

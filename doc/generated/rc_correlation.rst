@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 56,102
-     - 1,616.6
-     - 1,607.5
+     - 55,297
+     - 1,598.7
+     - 1,589.5
      - +0.6
      - yes
-     - 10,998.6
-     - 11,846.6
-     - -7.2
-     - **no**
-   * - M3
-     - 90,559
-     - 2,959.3
-     - 2,780.9
-     - +6.4
-     - **no**
-     - 16,094.2
-     - 14,837.9
-     - +8.5
-     - **no**
-   * - M4
-     - 97,691
-     - 1,810.8
-     - 1,745.8
-     - +3.7
+     - 10,871.7
+     - 11,348.6
+     - -4.2
      - yes
-     - 17,707.0
-     - 18,039.1
-     - -1.8
+   * - M3
+     - 99,490
+     - 3,140.8
+     - 3,055.3
+     - +2.8
+     - yes
+     - 17,440.9
+     - 17,191.1
+     - +1.5
+     - yes
+   * - M4
+     - 97,173
+     - 1,763.8
+     - 1,736.1
+     - +1.6
+     - yes
+     - 17,182.6
+     - 17,670.3
+     - -2.8
      - yes
    * - M5
-     - 67,812
-     - 1,288.9
-     - 1,285.9
-     - +0.2
+     - 67,262
+     - 1,318.0
+     - 1,274.8
+     - +3.4
      - yes
-     - 13,426.1
-     - 13,789.5
-     - -2.6
+     - 14,100.1
+     - 13,871.3
+     - +1.6
      - yes
    * - M6
-     - 69,979
-     - 956.7
-     - 820.2
-     - +16.6
+     - 66,779
+     - 932.9
+     - 783.7
+     - +19.0
      - **no**
-     - 13,692.8
-     - 12,137.5
-     - +12.8
+     - 13,064.9
+     - 11,140.7
+     - +17.3
      - **no**
    * - M7
-     - 39,514
-     - 522.4
-     - 488.5
-     - +6.9
+     - 38,339
+     - 529.8
+     - 472.3
+     - +12.2
      - **no**
-     - 6,514.8
-     - 6,976.5
-     - -6.6
-     - **no**
+     - 6,815.3
+     - 7,044.6
+     - -3.3
+     - yes
 
-Outside 5% in this run: M2 C -7.2%, M3 R +6.4%, M3 C +8.5%, M6 R +16.6%, M6 C +12.8%, M7 R +6.9%, M7 C -6.6%.
+Outside 5% in this run: M6 R +19.0%, M6 C +17.3%, M7 R +12.2%.

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
-.. |run| replace:: r18
-.. |commit| replace:: 918d8d4
+.. |run| replace:: r20
+.. |commit| replace:: 6e4574e
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +35.8
-     - +11.8
+     - +35.0
+     - +16.6
    * - func
      - TT
      - +162.3
-     - +8.2
+     - +9.6
    * - func
      - FF
-     - +213.5
-     - +2.8
+     - +211.0
+     - +3.0
    * - shift
      - SS
-     - +3105.4
-     - +11.8
+     - +3070.1
+     - +16.6
    * - shift
      - TT
-     - +3346.0
-     - +8.2
+     - +3336.1
+     - +9.6
    * - shift
      - FF
-     - +3478.1
-     - +2.8
+     - +3482.2
+     - +3.0

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1800.5
+     - -1771.9
      - too much
    * - floorplan
      - 50
-     - -1651.3
+     - -1620.1
      - too much
    * - place
      - 40
-     - +43.2
+     - +57.3
      - too little
    * - cts
      - 25
-     - -4.2
+     - +8.8
      - too much
    * - grt
      - 20
-     - -9.7
+     - -5.4
      - too much
    * - route
      - 0
-     - -3.8
+     - -1.0
      - enough

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1764.8
-     - -932830.9
-     - 14,155
-     - -1800.5
+     - -1736.9
+     - -900984.9
+     - 14,187
+     - -1771.9
    * - floorplan
-     - -1615.5
-     - -827056.7
-     - 14,162
-     - -1651.3
+     - -1585.1
+     - -810997.9
+     - 14,193
+     - -1620.1
    * - place
-     - 79.0
+     - 92.2
      - 0.0
-     - 36,667
-     - +43.2
+     - 36,698
+     - +57.3
    * - cts
-     - 31.6
+     - 43.8
      - 0.0
-     - 36,667
-     - -4.2
+     - 36,698
+     - +8.8
    * - grt
-     - 26.1
+     - 29.6
      - 0.0
-     - 36,667
-     - -9.7
+     - 36,698
+     - -5.4
    * - route
-     - 32.0
+     - 34.0
      - 0.0
-     - 36,667
-     - -3.8
+     - 36,698
+     - -1.0
    * - sign-off
-     - 35.8
+     - 35.0
      -
      -
      - 0.0

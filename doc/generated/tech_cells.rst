@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +17,8 @@
      - ``BUFx24_ASAP7_75t_L``
      - The largest LVT buffer drives the root of each register tree, which fans out over the whole core.
    * - Clock gates
-     - ``ICGx1_ASAP7_75t_L``, ``ICGx2_ASAP7_75t_L``, ``ICGx4_ASAP7_75t_L``
-     - The RTL instantiates ICGx1 behind the wrapper rop_clock_gate. ICG* is barred from mapping, so no other gate enters the netlist.
+     - ``ICGx1_ASAP7_75t_L``, ``ICGx5_ASAP7_75t_L``
+     - The RTL instantiates these behind the wrapper rop_clock_gate, and ICG* is barred from mapping, so no other gate enters the netlist. ICGx1 gates registers. ICGx5 gates each of the 32 register-file clock pins (drive option 5 of the wrapper): a pin is 25 fF, which an ICGx1 takes to about 190 ps of slew at TT against the 60 ps allowed, and to 155 ps of delay at SS. From the kit's TT tables, ICGx5 gives about 47 ps of slew into 28 fF, and ICGx4 about 56 ps, too close to the limit once the wire is added.
    * - Hold buffers
      - ``BUFx2_ASAP7_75t_R``, ``HB1xp67_ASAP7_75t_R``, ``HB2xp67_ASAP7_75t_R``, ``HB3xp67_ASAP7_75t_R``, ``HB4xp67_ASAP7_75t_R``
      - Hold repair frees these cells for its own step and bars them again after it. The HB delay cells are named because about 2,300 macro inputs need 55 ps of hold at every corner.

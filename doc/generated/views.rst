@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r18, commit 918d8d4). Do not edit.
+.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,55 +11,55 @@
    * - ``rop.gds``
      - none
      - none
-     - 91.22
-     - ``909bf3c8c8320185``
+     - 91.37
+     - ``7d888a6933debb96``
    * - ``rop.lef``
      - SS
      - func
      - 0.16
-     - ``e94e30fa1ecbc71c``
+     - ``37050099fb95b3b9``
    * - ``rop.v``
      - SS
      - func
-     - 6.84
-     - ``befb38a5838ac812``
+     - 6.82
+     - ``261d47e0af75977d``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.58
-     - ``6a0c0bc5dfd25f8c``
+     - 2.59
+     - ``1cbcac045a330534``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.62
-     - ``f1558d291f1c716a``
+     - 2.63
+     - ``3bfa82e222d38bbf``
    * - ``rop_FF.lib``
      - FF
      - func
-     - 2.60
-     - ``ae0677c0b707a6ec``
+     - 2.61
+     - ``6a7dfe850b30a5f7``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 59.13
-     - ``412ed426f6058f15``
+     - 59.57
+     - ``494e1279a5c3a5ea``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 59.13
-     - ``dd4ce97dc51b6788``
+     - 59.57
+     - ``03625f2353176137``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 59.13
-     - ``6c20156f9e7e0cd2``
+     - 59.57
+     - ``78013995d2298641``
    * - ``rop_func.sdc``
      - all
      - func
      - 0.39
-     - ``94ba210f1048a8cc``
+     - ``5a0d0428d8195ebe``
    * - ``rop_shift.sdc``
      - all
      - shift
      - 0.38
-     - ``b2baef6f42dd7919``
+     - ``73e89b3a26c7dadd``
