@@ -216,3 +216,22 @@ decided something.
      - 0
      - 0
      - release 1.0.1: SIGNOFF PASS, and SIGNOFF PASS with --release; layout of r17, view check passes
+   * - r19
+     - a1122e4
+     - sign-off
+     - +36.8
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - register-file clock gates: SIGNOFF PASS, 103.0 mW with 71.1 mW in the register files; view
+       check misses ring_out_valid by 0.1 ps
+   * - r20
+     - 6e4574e
+     - release
+     - +35.0
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - release 1.1: SIGNOFF PASS, and SIGNOFF PASS with --release; 102.9 mW with 71.1 mW in the register files, view check passes

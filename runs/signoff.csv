@@ -8,16 +8,16 @@ rop,bench_quad_rate_pct,99.76
 rop,bench_quad_rate_whole_pct,86.2
 rop,bench_rate_window_end_ns,2743.8
 rop,bench_rate_window_start_ns,45
-rop,cell_area_um2,8473.14
+rop,cell_area_um2,8453.51
 rop,core_area_um2,21947
 rop,die_area_um2,23272
-rop,excepted_endpoints,8582
+rop,excepted_endpoints,8580
 rop,exceptions,18
-rop,hold_slack_ns,0.002846
+rop,hold_slack_ns,0.002998
 rop,max_delays_ns,14.509
 rop,period_ns,0.909
-rop,power_mw,169.62
-rop,setup_slack_ns,0.035753
-rop,synth_cells,44738
-rop,timed_endpoints,61932
-rop,wire_length_um,420957
+rop,power_mw,102.936
+rop,setup_slack_ns,0.034982
+rop,synth_cells,44663
+rop,timed_endpoints,61995
+rop,wire_length_um,423659
