@@ -91,6 +91,9 @@ every corner. The ``ring_out_valid`` group that r19 missed by 0.1 ps is now 0.9 
 Stage WNS against the sign-off: global route -5.4 ps, route and ECO -1.0 ps, and no endpoint that
 met its margin at global route fails at sign-off. The ECO stage found nothing to fix.
 
+The landing checks (``.ci/run``) passed 5 of 5 on commit d62f617, the release record, in a fresh
+clone with an empty home folder (10 min 19 s).
+
 Not run or unchecked
 ====================
 
