@@ -1,8 +1,8 @@
-# Synthesis of the slice with gatesyn: gatesyn tools/synth.tcl LANES OUT_DIR TECH_TCL
+# Synthesis of the slice with gatesyn: gatesyn tools/synth.tcl LANES OUT_DIR TECH_TCL FILE_LIST
 
-lassign $argv lanes out tech_file
-if {$lanes eq "" || $out eq "" || $tech_file eq ""} {
-    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR TECH_TCL"
+lassign $argv lanes out tech_file file_list
+if {$lanes eq "" || $out eq "" || $tech_file eq "" || $file_list eq ""} {
+    error "usage: gatesyn tools/synth.tcl LANES OUT_DIR TECH_TCL FILE_LIST"
 }
 source $tech_file
 file mkdir $out
@@ -15,12 +15,12 @@ set_dont_use $tech(dont_use)
 
 # sources in the order of the file list
 set sources {}
-set list [open rtl/files.f]
+set list [open $file_list]
 foreach line [split [read $list] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "//*" $line] || [string match "#*" $line]} continue
     if {![file isfile $line]} {
-        error "rtl/files.f names $line, which does not exist"
+        error "$file_list names $line, which does not exist"
     }
     lappend sources $line
 }
@@ -48,6 +48,37 @@ if {[llength $kept] == 0} {
     error "no instantiated clock gate was found"
 }
 set_dont_touch $kept
+
+# Nets at the unit ports keep their names and their own drivers, so that a later metal-only fix
+# finds them by name. The top level only wires the units together, so these are its nets, less
+# the block's ports. A kept net gets no buffers here, and the broadcast nets (the engine's slot
+# ownership, write masks and resets, up to 792 pins) then put the clock out of reach of
+# synthesis, which relaxes every path (302 ps by its estimate). Nets of more than 16 pins are
+# therefore left to synthesis. quad_ok of the tile control is kept too: it qualifies the
+# pipeline's read enable, which a fix on one spare gate needs as a net of its own.
+set port_names {}
+foreach port [get_ports *] {
+    lappend port_names [get_full_name $port]
+}
+set kept_nets {}
+set broadcast 0
+foreach net [get_nets *] {
+    set name [get_full_name $net]
+    if {[string first . $name] >= 0 || $name in $port_names} continue
+    if {[llength [get_pins -quiet -of_objects $net]] > 16} {
+        incr broadcast
+        continue
+    }
+    lappend kept_nets $net
+}
+lappend kept_nets {*}[get_nets u_tiles.u_ctrl.quad_ok]
+foreach name {pipe_ren rd_needs_tile rd_tile_wait} {
+    if {[llength [get_nets -quiet $name]] != 1} {
+        error "the unit port net $name was not found"
+    }
+}
+set_dont_touch $kept_nets
+puts "kept nets at the unit ports: [llength $kept_nets], broadcast nets left free: $broadcast"
 
 synthesize -stages $out/stages
 

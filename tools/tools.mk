@@ -10,9 +10,9 @@ SYNTH_VERSION  := $(shell $(SYNTH_TOOL) --version 2>/dev/null)
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null)
 EQUIV_VERSION  := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 
-# synthesis: netlist, equivalence stages and reports into $(1)
+# synthesis: netlist, equivalence stages and reports into $(1), from the file list $(2)
 SYNTH_SCRIPT := tools/synth.tcl
-synth_cmd = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(LANES) $(1) $(TECH_TCL)
+synth_cmd = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(LANES) $(1) $(TECH_TCL) $(2)
 
 # layout scripts take OpenROAD's Tcl
 layout_cmd = $(LAYOUT_TOOL) -no_init -exit $(1)
