@@ -44,7 +44,7 @@ $(SYNTH_STAMP): $(TECH_TCL) FORCE
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP) $(TECH_TCL)
 	rm -rf $(SYNTH_DIR)/stages
-	$(call synth_cmd,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_cmd,$(SYNTH_DIR),rtl/files.f) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(PYTHON) tools/synth_table.py $(SYNTH_DIR)/endpoints_all.txt \
 		$$(sed -n 's/^set tech(margin,synth) //p' $(TECH_TCL)) $(SYNTH_DIR)/timing_synth.csv
 	@cat $(SYNTH_DIR)/cells_by_unit.txt
