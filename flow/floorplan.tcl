@@ -52,7 +52,9 @@ set row_height [um [$site getHeight]]
 
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set height_goal [expr {sqrt($core_area / $aspect_ratio)}]
-set rows [expr {$row_multiple * round($height_goal / $row_height / $row_multiple)}]
+set rows_goal [expr {$row_multiple * round($height_goal / $row_height / $row_multiple)}]
+puts [format "outline: %d rows fixed, %d from the netlist's area at %.0f%%" $core_rows $rows_goal [expr {100 * $core_utilization}]]
+set rows $core_rows
 set core_height [expr {$rows * $row_height}]
 set sites [expr {round($aspect_ratio * $core_height / $site_width)}]
 set core_width [expr {$sites * $site_width}]

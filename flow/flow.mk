@@ -31,7 +31,7 @@ PLACE_STAMP := $(PLACE_DIR)/inputs.sha
 PLACE_DB := $(PLACE_DIR)/place.odb
 PLACE_DEF := $(PLACE_DIR)/place.def
 PLACE_NETLIST := $(PLACE_DIR)/place.v
-PLACE_INPUTS := $(FLOW_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(FUNC_SDC)
+PLACE_INPUTS := $(FLOW_SCRIPTS) flow/place.tcl flow/pins.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/spares.tcl $(FUNC_SDC)
 
 $(PLACE_STAMP): $(FLOOR_DB) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(PLACE_INPUTS) $(TECH_FILES) $(FLOOR_DB) --word "$(LAYOUT_VERSION)"

@@ -14,6 +14,9 @@ source $::env(FLOW_DIR)/pins.tcl
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 source $::env(FLOW_DIR)/port_buffers.tcl
+
+# spare cells, fixed before the routability-driven placement so that it sees them
+source $::env(FLOW_DIR)/spares.tcl
 connect_supplies
 check_constraints $reports/place_check_setup.rpt
 

@@ -6,9 +6,12 @@ set macro_master fakeregfile_128x64
 set macro_count 16
 
 # outline
+# The outline was fixed at RTL freeze (release 1.0): 448 rows at 1.5:1, from 56% starting
+# utilization. Later netlists keep it, whatever their area.
 set core_utilization 0.56
 set aspect_ratio 1.5
 set core_margin 2.16
+set core_rows 448
 
 # Placed utilization may rise above the starting figure by the repair buffers, the tree and hold
 # cells, and the check holds it to this band.
@@ -44,6 +47,15 @@ set place_density 0.70
 # The routability aim came down from 0.85 to 0.80 when the netlist with the register-file clock
 # gates left one M2 edge in the band between the macro rows over capacity at global route.
 set place_routability_target 0.80
+
+# spare cells
+# One group is the cells that a short cone of logic needs, with a delay cell for hold and a tie
+# cell for the group's inputs. Groups stand so that every row site has a whole group within the
+# reach (Manhattan, to the group's farthest cell), aimed at with a margin.
+set spare_group {nand2 NAND2xp5_ASAP7_75t_L 2 nor2 NOR2xp33_ASAP7_75t_L 2 inv INVx2_ASAP7_75t_L 2 and2 AND2x2_ASAP7_75t_L 1 or2 OR2x2_ASAP7_75t_L 1 aoi21 AOI21xp5_ASAP7_75t_L 1 oai21 OAI21xp5_ASAP7_75t_L 1 xor2 XOR2xp5_ASAP7_75t_L 1 buf BUFx4_ASAP7_75t_L 1 delay HB2xp67_ASAP7_75t_R 1 dff DFFHQNx1_ASAP7_75t_L 1 tie TIELOx1_ASAP7_75t_L 1}
+set spare_reach 20.0
+set spare_reach_margin 1.0
+set spare_pitch 17.0
 
 # scan
 set scan_chains 8

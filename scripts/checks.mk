@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views
+.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -60,6 +60,11 @@ check-views: $(TECH_TCL)
 		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(SIGNOFF_REPORT) \
 		--signoff-parasitics $(SIGNOFF_PARASITICS) --sta "$(STA)" --work $(CHECKS_DIR)/views
 
+# reach of the spare cell groups over every row site of the final layout
+check-spares: $(TECH_TCL)
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --tech $(TECH_TCL) \
+		--out $(CHECKS_DIR)/spares.txt
+
 # the testbench on the RTL at LANES = 2
 check-lanes2: $(CELL_MODELS)
 	$(PYTHON) scripts/lanes2_bench.py --wrapper tests/lanes2/rop_tb_lanes2.sv --models $(CELL_MODELS) \
@@ -71,7 +76,7 @@ check-gating: $(CELL_MODELS)
 		--simulator "$(CHECK_RTL_SIM) rop_tb_gating" --work $(CHECKS_DIR)/gating
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views
+CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
