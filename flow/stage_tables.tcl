@@ -106,7 +106,7 @@ proc net_layer_lengths {path} {
             close $file
             flow_fail "wire lengths: unexpected line '$line' in $path"
         }
-        set net [lindex $words 1]
+        set net [string map {\\ {}} [lindex $words 1]]
         set layer_lengths [dict create]
         foreach layer $layers length [lrange $words 5 end] {
             if {![string is double -strict $length]} {
@@ -127,6 +127,8 @@ proc net_layer_lengths {path} {
 }
 
 # Total wire resistance (ohm) and capacitance (fF) of each net in a SPEF file
+# Net names are compared without their escapes, which the SPEF writer and the wire report place
+# differently (a dot is escaped in the SPEF only).
 proc spef_totals {path} {
     if {![file isfile $path]} {
         flow_fail "no SPEF at $path"
@@ -165,6 +167,7 @@ proc spef_totals {path} {
                 if {[dict exists $names $net]} {
                     set net [dict get $names $net]
                 }
+                set net [string map {\\ {}} $net]
                 dict set totals $net [list 0.0 [expr {[lindex $words 2] * $cap_scale}]]
                 set section net
             }
