@@ -209,6 +209,82 @@ each finding below.
      - The macro gates take ``scan_mode``, constant in both modes.
      - The sign-off's ``constrained`` and ``slack`` checks in ``func``.
 
+Review of release 1.2
+=====================
+
+Release 1.2 adds spare cells to the base layout and makes the first functional fix on them as a
+metal-only ECO. The plan's new section was read by a reviewer with no part in the change, who
+worked cases through it, and it carries the fix of each finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Comparing the base and patched netlists finds no changed cone, because gate and net names
+       differ after synthesis, and the copied fan-in of the 16 read enables holds two 12-bit tag
+       compares, about 24 XOR2 against one a group. If synthesis folds ``rd_needs_tile`` into the
+       port muxes, the patch lands in the pin channels, about 34 um from the nearest group.
+     - serious
+     - Synthesis keeps the nets between the units and ``quad_ok`` by name, so the patch is one
+       spare AND2 at the driver of ``pipe_ren``, reading ``rd_needs_tile`` and ``quad_ok``, found
+       by query. The ECO stage stops if a net is missing. Groups also stand in every pin channel.
+     - The ECO stage's log of the nets found and the spare used; the sign-off's ``equiv`` and
+       ``rtl`` checks of ``rop_eco``; ``make check-spares`` over every row site.
+   * - S2
+     - The ECO stage reads the routed database, which has no fill. The fixed layout then needs the
+       finishing stage, whose fillers all count as added cells under ``base_layers``.
+     - serious
+     - The ECO starts from the base's final database, signed off as ``rop``, fill included.
+     - The sign-off's ``frozen`` check of ``rop_eco`` (no cell added).
+   * - S3
+     - A configuration must include the locked limits file of its own name. With only the block's
+       limits locked, ``rop_eco`` fails the lock check and can never pass.
+     - serious
+     - The ECO configuration's limits are locked with the same values as the block's, and its own
+       targets are goals in its configuration.
+     - The sign-off's ``lock`` check of ``rop_eco``.
+   * - S4
+     - The router moves neighbouring nets and clock trunks on an ECO, and the ``clock_tree`` item
+       compares cells and sinks, not wires. A moved trunk shifts arrivals against +3.0 ps of hold
+       at FF, with no delay cell in the groups to repair it.
+     - serious
+     - Only the changed nets are routed, every other net held as special wiring in a scratch
+       session and spliced back. ``nets_rerouted`` must equal the changed nets, hold is taken
+       again at FF first, and each group holds a delay cell.
+     - The sign-off's ``frozen`` check (nets rerouted) and hold ``slack`` at FF of ``rop_eco``.
+   * - S5
+     - With the hazard stall in the qualifier, the critical control path moves onto the read
+       gates, whose clock leads the registers by about 125 ps at SS. The base has no such path to
+       measure, and no cell may be resized after the fix.
+     - serious
+     - The hazard stays out of the qualifier. Reads during a hazard stall hit the quad's own tile
+       and are allowed.
+     - The sign-off's setup ``slack`` at SS of ``rop_eco``.
+   * - S6
+     - "READY or turning READY" leaves out the rendering slot, and taken literally drops every read
+       of the render slot.
+     - minor
+     - The qualifier is ``quad_ok``, since ``slot_ready`` covers rendering and ready.
+     - The locked testbench on the patched RTL; ``make check-gating``'s count of first-clock reads.
+   * - S7
+     - The mutant check does not see into assertions and leaves out mutants that only change a
+       power-saving enable, so the new assertion kills no mutant.
+     - minor
+     - The plan claims no such kill. The gating check's count measures the fix.
+     - ``make check-gating`` on the patched RTL (no idle pipeline read).
+   * - S8
+     - Spares inserted after the routability-driven placement land unseen in the band where run
+       r19 went one M2 track over.
+     - minor
+     - Spares go in as fixed cells before that placement.
+     - Global-route overflow of the base; ``make check-spares``.
+
 Mutants
 =======
 

@@ -315,6 +315,57 @@ east edge, and the input register, front end and configuration fill the west thi
 
 Signals use M1 to M7. The supplies own M8 and M9.
 
+Spare cells
+===========
+
+The block is placed 16 times in the GPU, so a fix found after its base layers are fixed has to be
+made in the metal and via layers alone. From release 1.2 the layout carries groups of spare
+cells for such fixes, and synthesis keeps the nets between the units by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a group
+   * - NAND2xp5, NOR2xp33, INVx2
+     - 2 each
+   * - AND2x2, OR2x2, AOI21xp5, OAI21xp5, XOR2xp5
+     - 1 each
+   * - BUFx4
+     - 1
+   * - HB2xp67 (hold delay cell)
+     - 1
+   * - DFFHQNx1
+     - 1
+   * - TIELOx1, for the group's inputs
+     - 1
+
+A group stands on two abutting rows, about 2.5 um wide. Every row site must have a whole group
+within 20 um (Manhattan distance to the group's farthest cell). The placement stage puts a
+group in the middle of each of the eight pin channels, then one near each point of a
+checkerboard lattice of 17 um pitch over the core, and then one more wherever a row site would
+still lie over 19 um from a group. Each goes to the nearest free place on two rows, clear of the
+taps and of the pin-channel rows beside the macro clock pins, where the register-file clock
+gates go. The groups are placed as fixed cells before the routability-driven placement, so that
+placement sees them. ``make check-spares`` measures the reach over every row site of the final
+layout and fails above 20 um.
+
+The gates are ``dont_touch``, with their inputs on the group's tie cell and their outputs open.
+The spare flop's D is tied too, but its clock is on the ``clk`` root, so the tree builder gives it
+a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
+the tree, and its clock arrival is already balanced. Tying the clock instead would save the
+flops' clock power, well under 1 mW for all of them, but a fix would have to join the flop to a
+leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. The
+spare flops are left free of ``dont_touch``, because the tree builder stops on a ``dont_touch``
+flop, and they stay off the scan chains, because their D is constant.
+
+Synthesis keeps the nets of the top level, which only wires the units together, and the tile
+control's ``quad_ok``. A kept net has a driver of its own and gets no buffers in synthesis. The
+broadcast nets of more than 16 pins (the engine's slot ownership, the write masks and the
+resets, 27 nets) are left to synthesis, because unbuffered they put the clock out of its reach,
+and synthesis then relaxes every path. The kept nets cost 2,915 cells after synthesis (47,578
+against 44,663 in release 1.1).
+
 Power grid
 ==========
 
