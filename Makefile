@@ -52,6 +52,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) $(TECH_TCL)
 
 synth: $(SYNTH_NETLIST)
 
+# patched copy of the RTL for release 1.2
+include eco/eco.mk
+
 # floorplan, power grid, placement and scan
 -include flow/flow.mk
 -include flow/back.mk
@@ -98,6 +101,6 @@ docs-tables:
 	$(PYTHON) scripts/doc_tables.py --build $(BUILD) --out doc/generated --run "$(RUN)" $(if $(COMMIT),--commit $(COMMIT)) $(DOCS_ARGS)
 
 clean:
-	rm -rf $(BUILD)/tech $(OUT) $(BUILD)/signoff
+	rm -rf $(BUILD)/tech $(OUT) $(PATCHED_DIR) $(BUILD)/signoff
 
 FORCE:
