@@ -35,3 +35,4 @@ equiv_cmd = $(PYTHON) tools/equiv_job.py prepare --folder $(1) --netlist $(2) --
 # sign-off, on four cores unless told (CI shares its machine)
 SIGNOFF_JOBS ?= 4
 signoff_cmd = $(SIGNOFF_TOOL) run -j $(SIGNOFF_JOBS) signoff/rop.toml $(1)
+signoff_eco_cmd = $(SIGNOFF_TOOL) run -j $(SIGNOFF_JOBS) signoff/rop_eco.toml $(1)
