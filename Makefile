@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth early equiv bench ci signoff docs-tables clean FORCE
+.PHONY: all tech synth early equiv bench bench-eco ci signoff docs-tables clean FORCE
 
 PYTHON ?= python3
 LANES ?= 4
@@ -81,10 +81,13 @@ BENCH_CHECKS := lock,design,bench,mutants,coverage
 bench:
 	$(call signoff_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench)
 
+bench-eco: $(PATCHED_DESIGN)
+	$(call signoff_eco_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/eco_bench)
+
 # protocol models, outside CI
 include model/murphi/model.mk
 
-ci: bench synth place equiv early
+ci: bench bench-eco synth place equiv early
 
 # every level from a clean checkout; the layout stages beyond placement join here
 # The sign-off's verdict and the project's own checks both count: the target fails if either
