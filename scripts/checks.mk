@@ -66,9 +66,16 @@ check-lanes2: $(CELL_MODELS)
 		--simulator "$(CHECK_RTL_SIM) rop_tb_lanes2" --work $(CHECKS_DIR)/lanes2
 
 # the testbench on the RTL with every register-file clock gate watched at its gated clock
-check-gating: $(CELL_MODELS)
-	$(PYTHON) scripts/gating_bench.py --wrapper tests/gating/rop_tb_gating.sv --models $(CELL_MODELS) \
-		--simulator "$(CHECK_RTL_SIM) rop_tb_gating" --work $(CHECKS_DIR)/gating
+# Release 1.1's RTL reads a slot while a quad waits for its tile, and the patched RTL of release
+# 1.2 must not. Each of its runs must keep the clocks of release 1.1 and the reads in the first
+# clock of READY that served a quad.
+gating_check = $(PYTHON) scripts/gating_bench.py --wrapper tests/gating/rop_tb_gating.sv --models $(CELL_MODELS) \
+	--simulator "$(CHECK_RTL_SIM) rop_tb_gating" $(1)
+
+check-gating: $(CELL_MODELS) $(PATCHED_DESIGN)
+	$(call gating_check,--idle-reads seen --work $(CHECKS_DIR)/gating)
+	$(call gating_check,--design $(PATCHED_DESIGN) --idle-reads none --baseline $(CHECKS_DIR)/gating/gating.json \
+		--work $(CHECKS_DIR)/gating_eco)
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views

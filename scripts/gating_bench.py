@@ -25,7 +25,8 @@ RATE = re.compile(r"^rate: \d+ words \(\d+ quads\) in (\d+) clocks, ")
 # the wrapper's own lines
 GATE_EDGE = re.compile(r"^GATE EDGE (\d+) (\d+\.\d{3}) ([0-9a-f]{8}) ([0-9a-f]{8})$")
 GATE_PORT = re.compile(r"^GATE PORT (\d+) enabled (\d+) gated (\d+) extra (\d+) misses (\d+) glitches (\d+)$")
-GATE_G2 = re.compile(r"^GATE G2 slot0 (\d+) slot1 (\d+) served (\d+)$")
+GATE_G2 = re.compile(r"^GATE G2 slot0 (\d+) slot1 (\d+) served (\d+) idle (\d+)$")
+GATE_IDLE = re.compile(r"^GATE IDLE slot0 (\d+) slot1 (\d+)$")
 GATE_UNKNOWN = re.compile(r"^GATE UNKNOWN (\d+)$")
 GATE_END = re.compile(r"^GATE END (\d+) (\d+\.\d{3})$")
 GATE_REPORT = re.compile(r"\bGATE (?:MISS|GLITCH|UNKNOWN) \D.*$")
@@ -51,8 +52,8 @@ def picoseconds(text):
 
 def parse(text):
     run = {"lanes": None, "figures": {}, "bench_errors": [], "sim_errors": [], "gate_errors": [],
-           "verdict": None, "rate_clocks": None, "edges": [], "ports": {}, "g2": None, "unknown": None,
-           "end": None, "unparsed": []}
+           "verdict": None, "rate_clocks": None, "edges": [], "ports": {}, "g2": None, "idle": None,
+           "unknown": None, "end": None, "unparsed": []}
     for line in text.splitlines():
         if line.startswith("LANES "):
             run["lanes"] = int(line.split()[1])
@@ -75,6 +76,8 @@ def parse(text):
             run["ports"][values[0]] = dict(zip(("enabled", "gated", "extra", "misses", "glitches"), values[1:]))
         elif GATE_G2.match(line):
             run["g2"] = [int(value) for value in GATE_G2.match(line).groups()]
+        elif GATE_IDLE.match(line):
+            run["idle"] = [int(value) for value in GATE_IDLE.match(line).groups()]
         elif GATE_UNKNOWN.match(line):
             run["unknown"] = int(GATE_UNKNOWN.match(line).group(1))
         elif GATE_END.match(line):
@@ -148,7 +151,7 @@ def judge(test, run, period_ps, returncode):
     problems += [f"$error or assertion: {line}" for line in run["sim_errors"][:5]]
     problems += [f"wrapper: {line}" for line in run["gate_errors"][:10]]
     problems += [f"unparsed line: {line}" for line in run["unparsed"][:5]]
-    for name in ("end", "g2", "unknown"):
+    for name in ("end", "g2", "idle", "unknown"):
         if run[name] is None:
             problems.append(f"no GATE {name.upper()} line from the wrapper")
     if sorted(run["ports"]) != list(range(PORTS)):
@@ -203,8 +206,8 @@ def judge(test, run, period_ps, returncode):
     return problems, window
 
 
-def table(period_ps, window, results):
-    lines = []
+def table(rtl, period_ps, window, results):
+    lines = [f"RTL in {rtl}", ""]
     clocks = window["clocks"]
     duty = [100.0 * edges / clocks for edges in window["gated"]]
     lines.append(f"Gated register-file clocks over the rate window of run {WINDOW_RUN}, "
@@ -218,17 +221,43 @@ def table(period_ps, window, results):
     lines.append(f"Mean duty of the 32 clock pins {sum(duty) / PORTS:.2f}%, "
                  f"{sum(window['extra'])} gated edges without a port enable in the window")
     lines.append("")
-    lines.append(f"{'run':<12}  {'clocks':>7}  {'G2 reads':>8}  {'served':>6}  {'extra edges':>11}  {'seconds':>7}")
+    lines.append(f"{'run':<12}  {'clocks':>7}  {'G2 reads':>8}  {'served':>6}  {'G2 idle':>7}  {'idle reads':>10}  "
+                 f"{'extra edges':>11}  {'seconds':>7}")
     for test, outcome in results.items():
-        slot0, slot1, served = outcome["g2"]
-        lines.append(f"{test:<12}  {outcome['clocks']:>7}  {slot0 + slot1:>8}  {served:>6}  "
-                     f"{outcome['extra']:>11}  {outcome['seconds']:>7.1f}")
+        slot0, slot1, served, g2_idle = outcome["g2"]
+        lines.append(f"{test:<12}  {outcome['clocks']:>7}  {slot0 + slot1:>8}  {served:>6}  {g2_idle:>7}  "
+                     f"{sum(outcome['idle']):>10}  {outcome['extra']:>11}  {outcome['seconds']:>7.1f}")
     total = sum(sum(outcome["g2"][:2]) for outcome in results.values())
     served = sum(outcome["g2"][2] for outcome in results.values())
+    g2_idle = sum(outcome["g2"][3] for outcome in results.values())
     lines.append(f"{'total':<12}  {sum(o['clocks'] for o in results.values()):>7}  {total:>8}  {served:>6}  "
+                 f"{g2_idle:>7}  {sum(sum(o['idle']) for o in results.values()):>10}  "
                  f"{sum(o['extra'] for o in results.values()):>11}  "
                  f"{sum(o['seconds'] for o in results.values()):>7.1f}")
+    lines.append("")
+    lines.append("Idle reads are the clocks in which a slot that the pipeline owns is read without holding the "
+                 "quad's tile READY,")
+    lines.append("and G2 idle counts the G2 reads among them.")
     return "\n".join(lines) + "\n", total
+
+
+def against_baseline(results, baseline_path):
+    """Runs whose clocks or G2 reads of a slot that holds the quad's tile differ from the baseline's."""
+    if not baseline_path.is_file():
+        return [f"baseline {baseline_path} does not exist"]
+    try:
+        baseline = json.loads(baseline_path.read_text())["runs"]
+    except (ValueError, KeyError) as error:
+        return [f"baseline {baseline_path} unreadable: {error}"]
+    problems = []
+    if sorted(baseline) != sorted(results):
+        problems.append(f"runs {' '.join(sorted(results))} against the baseline's {' '.join(sorted(baseline))}")
+    for test in sorted(set(baseline) & set(results)):
+        for name in ("clocks", "g2_serving_reads"):
+            if results[test][name] != baseline[test][name]:
+                problems.append(f"{test}: {results[test][name]} {name.replace('_', ' ')}, "
+                                f"the baseline has {baseline[test][name]}")
+    return problems
 
 
 def main():
@@ -239,6 +268,12 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command for the top, sources follow")
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--idle-reads", choices=("seen", "none"), required=True,
+                        help="seen: the RTL reads slots while quads wait, so a count of none in every run fails as "
+                             "a broken count; none: any idle read fails")
+    parser.add_argument("--baseline", type=Path,
+                        help="gating.json of another RTL, whose clocks and G2 reads of a slot holding the quad's "
+                             "tile every run must repeat")
     args = parser.parse_args()
 
     if not args.design.is_file():
@@ -286,18 +321,38 @@ def main():
             continue
         if test == WINDOW_RUN:
             window = run_window
-        results[test] = {"g2": parsed["g2"], "clocks": parsed["end"][0], "seconds": seconds,
+        results[test] = {"g2": parsed["g2"], "g2_reads": sum(parsed["g2"][:2]),
+                         "g2_serving_reads": sum(parsed["g2"][:2]) - parsed["g2"][3], "idle": parsed["idle"],
+                         "clocks": parsed["end"][0], "seconds": seconds,
                          "extra": sum(port["extra"] for port in parsed["ports"].values())}
         print(f"gating_bench: {test}: {parsed['end'][0]} clocks, {sum(parsed['g2'][:2])} G2 reads, "
-              f"{results[test]['extra']} edges without enable, {seconds:.1f} s")
+              f"{sum(parsed['idle'])} idle reads, {results[test]['extra']} edges without enable, {seconds:.1f} s")
 
     if failed:
         fail(f"{len(failed)} of {len(tests)} runs failed: {' '.join(failed)}")
-    report, g2_total = table(period_ps, window, results)
+    rtl = Path(design["files"][-1]).parent
+    report, g2_total = table(rtl, period_ps, window, results)
     (args.work / "gating.txt").write_text(report)
+    summary = {"rtl": rtl.as_posix(), "mean_duty_pct": round(100.0 * sum(window["gated"]) / window["clocks"] / PORTS, 2),
+               "runs": {test: {name: outcome[name] for name in ("clocks", "g2_reads", "g2_serving_reads", "idle")}
+                        for test, outcome in results.items()}}
+    (args.work / "gating.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(report, end="")
     if g2_total == 0:
         fail("no read in the first clock of a slot's READY in any run, so the same-clock gate enable went unexercised")
+
+    idle = {test: sum(outcome["idle"]) for test, outcome in results.items()}
+    if args.idle_reads == "seen" and not any(idle.values()):
+        fail("no idle read in any run of an RTL that reads while a quad waits for its tile, so the count is broken")
+    if args.idle_reads == "none" and any(idle.values()):
+        fail(f"idle reads in {sum(1 for count in idle.values() if count)} of {len(idle)} runs: "
+             + ", ".join(f"{test} {count}" for test, count in idle.items() if count))
+    if args.baseline:
+        problems = against_baseline(results, args.baseline)
+        for problem in problems:
+            print(f"gating_bench: {problem}")
+        if problems:
+            fail(f"{len(problems)} differences from the runs of {args.baseline}")
     print(f"gating_bench: PASS, table in {args.work / 'gating.txt'}, logs in {args.work}")
 
 

@@ -156,12 +156,23 @@ module rop_tb_gating;
     end
   end
 
+  // Slots that hold the quad's tile READY, from the slot table, so that a read of one serves the
+  // quad at RD
+  logic [1:0] serving;
+
+  for (genvar s = 0; s < 2; s++) begin : g_serving
+    assign serving[s] = bench.dut.u_tiles.u_ctrl.slot_held[s] === 1'b1
+                        && bench.dut.u_tiles.u_ctrl.slot_ready[s] === 1'b1
+                        && bench.dut.u_tiles.u_ctrl.slot_tag[s] === bench.dut.rd_tile;
+  end
+
   // Reads that reach a macro in the first clock of its slot's READY (G2)
   // A decode of the enables one clock earlier would leave these gates shut. Served counts those
-  // where the quad at RD hit that slot and moved on.
+  // where the quad at RD hit that slot and moved on, idle those of a slot that serves no quad.
   logic [1:0] ready_before = 2'b00;
   int         g2_reads [2] = '{0, 0};
   int         g2_served = 0;
+  int         g2_idle = 0;
 
   always @(posedge bench.dut.clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -170,16 +181,31 @@ module rop_tb_gating;
           && bench.dut.u_tile_buffer.eng_own[s] === 1'b0) begin
         g2_reads[s]++;
         if (bench.dut.u_tiles.u_ctrl.hit_ready[s] === 1'b1 && bench.dut.rd_fire === 1'b1) g2_served++;
+        if (!serving[s]) g2_idle++;
       end
     end
     ready_before = bench.dut.u_tiles.u_ctrl.slot_ready;
+  end
+
+  // Reads of a slot that the pipeline owns while the slot does not hold the quad's tile READY
+  // These serve no quad. Release 1.1 makes them in every clock in which a quad waits at RD for
+  // its tile, and the patched RTL of release 1.2 must make none.
+  int idle_reads [2] = '{0, 0};
+
+  always @(posedge bench.dut.clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (bench.dut.u_tile_buffer.rst === 1'b0 && bench.dut.u_tile_buffer.eng_own[s] === 1'b0
+          && |bench.dut.u_tile_buffer.macro_ren[8*s +: 8] === 1'b1 && !serving[s])
+        idle_reads[s]++;
+    end
   end
 
   final begin
     for (int i = 0; i < PORTS; i++)
       $display("GATE PORT %0d enabled %0d gated %0d extra %0d misses %0d glitches %0d", i, enabled_edges[i],
                gated_edges[i], extra_edges[i], misses[i], glitches[i] + misaligned[i] + runts[i]);
-    $display("GATE G2 slot0 %0d slot1 %0d served %0d", g2_reads[0], g2_reads[1], g2_served);
+    $display("GATE G2 slot0 %0d slot1 %0d served %0d idle %0d", g2_reads[0], g2_reads[1], g2_served, g2_idle);
+    $display("GATE IDLE slot0 %0d slot1 %0d", idle_reads[0], idle_reads[1]);
     $display("GATE UNKNOWN %0d", unknown_enables);
     $display("GATE END %0d %0.3f", judged_edges, judged_edge_ns);
   end
