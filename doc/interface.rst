@@ -688,3 +688,7 @@ behind a lockup latch. In functional mode ``scan_en`` and ``scan_mode`` are 0.
 
 The clock of each tile-buffer macro port runs only in the clocks in which the port is read or
 written, and in every clock while ``scan_mode`` is 1.
+
+From release 1.2 the pipeline reads the tile buffer only for a quad whose tile is held by a READY
+slot. A quad that waits at the read stage for its tile reads nothing, and one held for an address
+conflict reads its tile again. Release 1.1 also read a slot while a quad waited for its tile.

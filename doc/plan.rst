@@ -232,6 +232,15 @@ stops keeps its last read word, as it does with ``ren`` low, so the function is 
 Write enables could be decoded a clock earlier and registered beside the gates, since nothing
 stalls them, but their paths have room (below), so they are not.
 
+The pipeline reads a slot only for a quad whose tile that slot holds with READY set, whether it
+is the render slot or the one that the quad swaps in. This holds from release 1.2, whose RTL
+takes the read enable as ``rd_needs_tile`` and not ``rd_tile_wait``. A quad that waits at RD for
+its tile therefore reads nothing, where release 1.1 read slot 0's macros of its column pair in
+every clock of the wait. The read in the first clock of READY stays. The hazard stall is kept out
+of the enable. A quad held by it reads its own tile again, which is harmless, and the stall, the
+critical control path, cannot give up the time by which the read gates' clock leads the
+registers (below). Release 1.2 is a metal-only change on spare cells of the release 1.1 layout.
+
 A macro pin is 25 fF. An ICGx1 drives it with about 190 ps of slew at TT against the 60 ps
 allowed, so the macro gates take ICGx5 through the wrapper's drive option (technology set-up,
 clock gates). Their test enable is ``scan_mode``, which is constant in both modes, so every macro
@@ -246,8 +255,12 @@ The read enables still had 332 ps of slack at placement with ideal clocks, so th
 
 Each enabled port edge is checked in every bench run. An assertion in ``rop_tile_buffer`` ties
 each port's enable to its gate's enable, and ``make check-gating`` watches the gated clock nets
-themselves, counts each pin's duty and counts the quads that read in the clock in which their
-slot turns READY.
+themselves, counts each pin's duty and counts the reads in the clock in which their slot turns
+READY. From release 1.2 an assertion in ``rop`` holds that a slot that the pipeline owns is read
+only while it holds the quad's tile READY. ``make check-gating`` runs on the RTL of both
+releases and counts the reads that break this rule (idle reads). It fails on any idle read of
+release 1.2, and on any change of a run's clocks or of its reads in the first clock of READY that
+served a quad.
 
 Budgets
 =======
@@ -371,6 +384,12 @@ The mean over all 32 pins is 30.1% (``make check-gating``), so the clock pins sh
 169.6 - 94.7 + 28.5 = 103.4 mW. The 32 gates and their clock wires add well under 1 mW. The
 targets of release 1.1 are at most 90 mW in the register files and 125 mW for the block, on the
 same run at TT.
+
+Release 1.2 leaves these figures as they are. No quad of the workload run waits at RD for its
+tile, and ``make check-gating`` on the patched RTL gives the same duty and counts no idle read
+in that run. The idle reads of release 1.1 lie in the other bench runs, 13,600 clocks over the
+twelve runs and 3,498 in ``blend`` alone, each on the four read pins of one column pair. Over all
+twelve runs the read pins take 167,192 edges on the patched RTL against 221,592 on release 1.1.
 
 Wire estimates
 ==============
