@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth early equiv bench ci signoff docs-tables clean FORCE
+.PHONY: all tech synth early equiv bench bench-eco ci signoff docs-tables clean FORCE
 
 PYTHON ?= python3
 LANES ?= 4
@@ -52,6 +52,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) $(TECH_TCL)
 
 synth: $(SYNTH_NETLIST)
 
+# patched copy of the RTL for release 1.2
+include eco/eco.mk
+
 # floorplan, power grid, placement and scan
 -include flow/flow.mk
 -include flow/back.mk
@@ -78,10 +81,13 @@ BENCH_CHECKS := lock,design,bench,mutants,coverage
 bench:
 	$(call signoff_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench)
 
+bench-eco: $(PATCHED_DESIGN)
+	$(call signoff_eco_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/eco_bench)
+
 # protocol models, outside CI
 include model/murphi/model.mk
 
-ci: bench synth place equiv early
+ci: bench bench-eco synth place equiv early
 
 # every level from a clean checkout; the layout stages beyond placement join here
 # The sign-off's verdict and the project's own checks both count: the target fails if either
@@ -98,6 +104,6 @@ docs-tables:
 	$(PYTHON) scripts/doc_tables.py --build $(BUILD) --out doc/generated --run "$(RUN)" $(if $(COMMIT),--commit $(COMMIT)) $(DOCS_ARGS)
 
 clean:
-	rm -rf $(BUILD)/tech $(OUT) $(BUILD)/signoff
+	rm -rf $(BUILD)/tech $(OUT) $(PATCHED_DIR) $(BUILD)/signoff
 
 FORCE:
