@@ -1,6 +1,6 @@
 # Release 1.2 RTL: rtl/ stays at release 1.1, and the ECO's patches apply to a copy of it
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-synth
 
 PATCHED_DIR ?= $(BUILD)/rop_eco
 PATCHED_RTL := $(PATCHED_DIR)/rtl
@@ -30,3 +30,20 @@ $(PATCHED_DESIGN): $(PATCHED_STAMP)
 	$(PYTHON) scripts/design_copy.py --copy $(PATCHED_RTL) --out $@
 
 eco-rtl: $(PATCHED_DESIGN)
+
+# synthesis of the patched copy, by the block's own script, for the ECO's equivalence check
+ECO_SYNTH_DIR := $(PATCHED_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rop.v
+ECO_SYNTH_STAMP := $(ECO_SYNTH_DIR)/inputs.sha
+
+$(ECO_SYNTH_STAMP): $(PATCHED_DESIGN) $(TECH_TCL) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(PATCHED_RTL)/files.f $(sort $(wildcard $(PATCHED_RTL)/*.sv)) constraints/func.sdc \
+		$(SYNTH_SCRIPT) $(TECH_TCL) --word "LANES=$(LANES)" --word "$(SYNTH_VERSION)"
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_STAMP)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	$(call synth_cmd,$(ECO_SYNTH_DIR),$(PATCHED_RTL)/files.f) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|kept nets" $(ECO_SYNTH_DIR)/synth.log
+
+eco-synth: $(ECO_SYNTH_NETLIST)
