@@ -140,7 +140,7 @@ proc add_group {gx gy} {
     global block db lines row_spans row_height taken groups groups_box clock_net samples sample_reach group_width
     set index [llength $groups]
     set tie_master [lindex [lsearch -inline -index 0 [concat {*}$lines] tie] 1]
-    set tie_net [odb::dbNet_create $block spare_${index}_tie]
+    set tie_net [odb::dbNet_create $block spare_${index}_low]
     set cells {}
     foreach line $lines line_y [list $gy [expr {$gy + $row_height}]] {
         set orient [lindex [lindex [dict get $row_spans $line_y] 0] 2]
