@@ -190,8 +190,9 @@ each finding below.
      - Pipeline read enables stay combinational from RD, and so do the write enables.
      - The assertion in ``rop_tile_buffer``, on in every bench run, that each enabled port's gate
        enable is high at that edge; ``make check-gating``, which sees each enabled edge on the
-       gated clock net and counts 96 quads over the 12 bench runs that read in the clock in which
-       their slot turned READY. With the read gate enables decoded a clock earlier, the
+       gated clock net and counts 96 reads over the 12 bench runs in the clock in which a slot
+       turned READY. Release 1.2's count found that 91 of them served the quad at RD and 5 were
+       idle reads of slot 0, whose select defaults to 0 while the quad waits for its own tile. With the read gate enables decoded a clock earlier, the
        assertion fired 5,184 times on the workload run and the check failed 11 of 12 runs.
    * - G3
      - The clock stage wants all 32 macro clock pins on one net and stops once they sit behind 32
