@@ -129,7 +129,9 @@ $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 
 picture: $(FINAL_PNG)
 
-# the small picture committed under runs/ for the README
-runs-picture: $(FINAL_DEF) flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.25 \
-		$(OPENROAD) -exit flow/picture.tcl > $(FINAL_DIR)/runs_picture.log 2>&1 || { tail -20 $(FINAL_DIR)/runs_picture.log; exit 1; }
+# the small picture committed under runs/ for the README, with the spare cell groups outlined
+RUNS_PICTURE_DEF ?= $(FINAL_DEF)
+runs-picture: $(RUNS_PICTURE_DEF) flow/picture.tcl scripts/picture_marks.py
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUNS_PICTURE_DEF) PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.25 \
+		$(OPENROAD) -exit flow/picture.tcl > $(BUILD)/runs_picture.log 2>&1 || { tail -20 $(BUILD)/runs_picture.log; exit 1; }
+	$(PYTHON) scripts/picture_marks.py --png runs/layout.png --def $(RUNS_PICTURE_DEF) --resolution 0.25
