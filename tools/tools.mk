@@ -35,3 +35,7 @@ equiv_cmd = $(PYTHON) tools/equiv_job.py prepare --folder $(1) --netlist $(2) --
 # sign-off, on four cores unless told (CI shares its machine)
 SIGNOFF_JOBS ?= 4
 signoff_cmd = $(SIGNOFF_TOOL) run -j $(SIGNOFF_JOBS) signoff/rop.toml $(1)
+
+# the metal-only ECO: detailed route options and final checks of laypnr's own
+LAYOUT_ROUTE_HOOK := tools/eco_route_options.tcl
+LAYOUT_CHECK_HOOK := tools/eco_checks.tcl
