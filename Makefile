@@ -55,6 +55,7 @@ synth: $(SYNTH_NETLIST)
 # floorplan, power grid, placement and scan
 -include flow/flow.mk
 -include flow/back.mk
+include flow/eco_fix.mk
 include flow/ir.mk
 include scripts/checks.mk
 

@@ -1,0 +1,72 @@
+# Metal-only ECO: final checks, netlist and extraction of the spliced layout
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set results [flow_env RESULT_DIR]
+set reports [flow_env REPORT_DIR]
+file mkdir $results $reports
+
+set block [ord::get_db_block]
+
+# changed nets
+set changed_file [open [flow_file ECO_CHANGED]]
+set changed [split [string trim [read $changed_file]] \n]
+close $changed_file
+foreach name $changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        flow_fail "changed net $name is not in the final layout"
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+        flow_fail "changed net $name has $pins pins and no wire"
+    }
+    set antenna_count [check_antennas -net $name]
+    if {$antenna_count > 0} {
+        flow_fail "changed net $name has $antenna_count antenna violations"
+    }
+    puts "eco finish: $name, $pins pins, [expr {[$net getWire] eq "NULL" ? "no wire" : "routed"}]"
+}
+
+# final checks
+if {[catch {check_placement -verbose} message]} {
+    flow_fail "placement: $message"
+}
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $reports/eco_pdn_$net.rpt} message]} {
+        flow_fail "power grid $net: $message"
+    }
+}
+set drc_report $reports/eco_drc.rpt
+drt::check_drc -output_file $drc_report
+set file [open $drc_report]
+set drc_count [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$drc_count > 0} {
+    flow_fail "$drc_count routing violations in the final layout (see $drc_report)"
+}
+set antenna_count [check_antennas -report_file $reports/eco_antenna.rpt]
+if {$antenna_count > 0} {
+    flow_fail "$antenna_count antenna violations"
+}
+
+# Opens of the wiring and the spacing of non-default rules are checked by the router's own
+# checks. The stage stops without them, since nothing else here finds an open.
+source [flow_file CHECK_HOOK]
+
+# netlist
+set fillers {}
+foreach filler $tech(fillers) {
+    regexp {^(.*_ASAP7_75t_)[A-Z]+$} $filler -> stem
+    foreach flavour {L R SL} {
+        if {[[ord::get_db] findMaster $stem$flavour] ne "NULL"} {
+            lappend fillers $stem$flavour
+        }
+    }
+}
+write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
+
+# extraction
+extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+write_spef $results/$design.spef
+write_rc_extracted $reports/rc_extracted.csv $results/$design.spef
