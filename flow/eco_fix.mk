@@ -53,7 +53,7 @@ $(ECO_FINAL_DEF): $(ECO_ROUTE_STAMP)
 	$(call eco_step,route,$(ECO_ROUTE_DIR)/route.log,env $(call eco_fix_env,$(ECO_ROUTE_DIR)) \
 		SCRATCH_DEF=$(ECO_ROUTE_DIR)/scratch.def ROUTE_HOOK=$(LAYOUT_ROUTE_HOOK) $(call layout_cmd,flow/eco_route.tcl))
 	$(call eco_step,splice,$(ECO_ROUTE_DIR)/splice.log,$(PYTHON) scripts/eco_route.py splice --def $(ECO_PATCHED_DEF) \
-		--routed $(ECO_ROUTE_DIR)/routed.def --changed $(ECO_CHANGED) --out $@)
+		--held $(ECO_ROUTE_DIR)/held.def --routed $(ECO_ROUTE_DIR)/routed.def --changed $(ECO_CHANGED) --out $@)
 
 # final database, checks, netlist and parasitics, read from the spliced DEF
 ECO_FINAL_STAMP := $(ECO_FINAL_DIR)/inputs.sha

@@ -35,6 +35,9 @@ foreach net [$block getNets] {
 }
 puts "eco route: [llength $routed] nets to route: [join $routed {, }]"
 
+# The scratch layout as read, against which the splice finds any held wire that the route moved.
+write_def $results/held.def
+
 # The router's own options, where it has some, come from a hook of its own.
 set route_options {}
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {

@@ -350,9 +350,14 @@ def splice(args):
     routed = Def(args.routed)
     changed = read_changed(args.changed)
 
-    # The scratch session may add no cell and change no placement.
+    # The scratch session may add no cell and change no placement, and its held wiring must come
+    # out of the route as it went in.
     if patched.section("COMPONENTS") != routed.section("COMPONENTS"):
         fail(f"the components of {args.routed} differ from those of {args.defin}")
+    held = Def(args.held)
+    for section in ("COMPONENTS", "SPECIALNETS"):
+        if held.section(section) != routed.section(section):
+            fail(f"the {section} of {args.routed} differ from those of {args.held}")
     if set(routed.nets) != set(changed):
         extra = sorted(set(routed.nets) - set(changed))
         lost = sorted(set(changed) - set(routed.nets))
@@ -442,6 +447,7 @@ def main():
 
     command = commands.add_parser("splice", help="the changed nets' new wiring into the patched layout")
     command.add_argument("--def", dest="defin", type=Path, required=True, help="patched layout")
+    command.add_argument("--held", type=Path, required=True, help="scratch layout as the router read it")
     command.add_argument("--routed", type=Path, required=True, help="scratch layout after routing")
     command.add_argument("--changed", type=Path, required=True)
     command.add_argument("--out", type=Path, required=True)
