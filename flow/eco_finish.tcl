@@ -69,4 +69,3 @@ write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 # extraction
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
 write_spef $results/$design.spef
-write_rc_extracted $reports/rc_extracted.csv $results/$design.spef

@@ -22,23 +22,25 @@ set centre_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] /
 puts [format "eco: centre of %d pins at (%.2f, %.2f) um" [llength $points] $centre_x $centre_y]
 
 # nearest free spare and2
-# A group's and2 is free while its inputs sit on the group's tie net and its output is open.
+# A group's and2 is free while both its inputs sit on the net that the group's tie cell drives and
+# its output is open. The tie net is found by its driver, since its name is not fixed.
 set spare NULL
 set spare_distance 0
 set groups 0
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(.+)_and2$} [$inst getName] -> group]} continue
     incr groups
-    set tie [$block findNet spare_${group}_tie]
-    set free [expr {$tie ne "NULL"}]
-    foreach pin {A B} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] ne $tie} {
-            set free 0
-        }
+    set tie_cell [$block findInst spare_${group}_tie]
+    set tie [[$inst findITerm A] getNet]
+    set free [expr {$tie_cell ne "NULL" && $tie ne "NULL" && [[$inst findITerm B] getNet] eq $tie}]
+    if {$free} {
+        set tie_drivers [lmap iterm [$tie getITerms] {
+            expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}
+        }]
+        set free [expr {$tie_drivers eq [list $tie_cell]}]
     }
     set output [$inst findITerm Y]
-    if {$output eq "NULL" || ([$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1)} {
+    if {[$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
         set free 0
     }
     if {!$free} {
@@ -49,16 +51,15 @@ foreach inst [$block getInsts] {
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if {$spare eq "NULL" || $distance < $spare_distance} {
         set spare $inst
-        set spare_group $group
+        set spare_tie $tie
         set spare_distance $distance
     }
 }
 if {$spare eq "NULL"} {
     flow_fail "no free spare and2 among $groups spare groups"
 }
-set spare_tie [$block findNet spare_${spare_group}_tie]
-puts [format "eco: spare %s (%s) of %d groups, %.2f um from the centre" [$spare getName] \
-    [[$spare getMaster] getName] $groups $spare_distance]
+puts [format "eco: spare %s (%s) of %d groups, %.2f um from the centre, inputs on %s" [$spare getName] \
+    [[$spare getMaster] getName] $groups $spare_distance [$spare_tie getName]]
 
 # The old driver stays in place, its output on a net of its own without loads.
 set spent_name eco_pipe_ren_spent
