@@ -120,3 +120,68 @@ net over its layers by routed length. The target is 5% on M1 to M7. Where the es
 high, the global-route timing is pessimistic on that layer.
 
 .. include:: generated/rc_correlation.rst
+
+Metal-only ECO
+==============
+
+``make eco-fix`` changes the netlist of a finished layout on its spare cells and its wiring
+alone. It reads ``build/rop/final/rop.odb`` and ``rop.def`` as they lie, without building them,
+and writes the DEF, database, netlist, parasitics and GDS of the result into
+``build/rop_eco/final/``, with a stamp for each step as the other stages have:
+
+1. The edit session reads the final database and sources the edit, ``flow/eco_fix_pipe_ren.tcl``
+   for release 1.2 or the files named in ``ECO_FIX_EDIT``. It stops if any cell, fill included,
+   was added, removed, moved or resized. It takes the wires off every changed net and writes the
+   patched DEF, its netlist and the list of changed nets.
+2. ``scripts/eco_route.py held`` writes a scratch DEF in which every other net is special wiring,
+   each wire, patch and via at its drawn size. The changed nets stay regular and unrouted.
+3. The scratch session routes the changed nets globally and in detail, and checks their
+   antennas and design rules.
+4. ``scripts/eco_route.py splice`` puts the changed nets' new wiring into the patched DEF, whose
+   other nets keep their text byte for byte.
+5. A session reads the spliced DEF and writes the final database. The finish session checks the
+   placement, the power grid, the design rules, antennas, opens and the spacing of non-default
+   rules on the whole layout, and writes the netlist and parasitics. ``scripts/eco_route.py
+   compare`` then requires that only the changed nets' text differs from the start DEF.
+
+The target also times the start and the result, one session for each mode and corner with FF
+first, and fails on any setup, hold, slew, capacitance or fanout violation of the result
+(``build/rop_eco/timing/reports/eco_fix_timing.txt``). A repair, where one is needed, is a
+further edit on spare cells and wiring.
+
+The release 1.2 fix
+-------------------
+
+``pipe_ren`` becomes the AND of ``rd_needs_tile`` and ``u_tiles.u_ctrl.quad_ok``. The edit finds
+each net by its name, or by the name with escaped dots, and stops with a message if one is
+missing or has no driver. It takes the free spare and2 nearest the centre of the pins of
+``pipe_ren``'s loads and of the two inputs' drivers. A spare and2 is free while both its inputs
+are on the net that its group's tie cell drives and its output is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Change
+   * - ``pipe_ren``
+     - driven by the spare's ``Y``
+   * - ``rd_needs_tile``, ``u_tiles.u_ctrl.quad_ok``
+     - gain the spare's ``A`` and ``B``
+   * - the group's tie net
+     - loses the spare's inputs
+   * - ``eco_pipe_ren_spent``
+     - new, holds the old driver's output alone and needs no wire
+
+Holding the other nets
+----------------------
+
+The detailed router may move the wires of any routed regular net to make way for new ones, so
+the scratch layout gives it none but the changed nets. A regular wire reaches half its width past
+its end points and a special one does not, so each held wire is written with its true extent.
+The router keeps only a layer's own spacing from special wiring. The wires and via pads of the
+clock nets' non-default rule (double spacing) are therefore widened by the extra spacing in the
+scratch layout, which serves the route alone. There they meet neighbouring held wiring and break
+width tables, so the scratch session counts those violations before the route and requires the
+same ones after it, and none that touches a changed net. The splice requires that the held
+wiring and the cells come out of the route exactly as the session read them. The final check
+then counts places inside a non-default rule's spacing on the real shapes.

@@ -235,3 +235,13 @@ decided something.
      - 0
      - 0
      - release 1.1: SIGNOFF PASS, and SIGNOFF PASS with --release; 102.9 mW with 71.1 mW in the register files, view check passes
+   * - r21
+     - 1b68272
+     - metal-only ECO
+     - +15.4
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - release 1.2 fix on ``spare_36_and2``: 5 nets changed, 37 um of new wire, no cell changed;
+       timing from the router's sessions, frozen passes with 4 nets rerouted
