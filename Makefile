@@ -58,6 +58,7 @@ include eco/eco.mk
 # floorplan, power grid, placement and scan
 -include flow/flow.mk
 -include flow/back.mk
+include flow/eco_fix.mk
 include flow/ir.mk
 include scripts/checks.mk
 
