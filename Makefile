@@ -91,10 +91,14 @@ include model/murphi/model.mk
 ci: bench bench-eco synth place equiv early
 
 # every level from a clean checkout; the layout stages beyond placement join here
-# The sign-off's verdict and the project's own checks both count: the target fails if either
-# fails, after both have run. SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
-signoff: synth place equiv gds views picture
+# The base layout is signed off as rop, then the metal-only ECO is made on its final database and
+# signed off as rop_eco, whose layout gives the hand-off views. Both verdicts and the project's own
+# checks count: the target fails if any fails, after all have run. SIGNOFF_ARGS=--record writes
+# each run's figures to runs/signoff.csv.
+signoff: synth place equiv gds picture
 	status=0; $(call signoff_cmd,--out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)) || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-fix views || status=1; \
+	$(call signoff_eco_cmd,--out $(BUILD)/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # tables of the hand-off and flow documents, from one run's build

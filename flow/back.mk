@@ -98,26 +98,31 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(TECH_TCL)
 gds: $(FINAL_GDS)
 
 # hand-off views, one session for each corner and one SDC session for each mode
+# From release 1.2 the hand-off is the layout after the metal-only ECO (flow/eco_fix.mk), whose
+# final folder holds the same files as the base's.
+HANDOFF_DIR := $(BUILD)/$(DESIGN)_eco/final
+HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
+HANDOFF_GDS := $(HANDOFF_DIR)/$(DESIGN).gds
 VIEW_CORNERS := SS TT FF
 VIEW_STAMP := $(VIEWS_DIR)/inputs.sha
 
-$(VIEW_STAMP): $(FINAL_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(FINAL_DB) --word "$(LAYOUT_VERSION)"
+$(VIEW_STAMP): $(HANDOFF_DB) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DB) --word "$(LAYOUT_VERSION)"
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
 	set -e; for corner in $(VIEW_CORNERS); do \
-		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(FINAL_DB) VIEW_CORNER=$$corner VIEW_MODE=func \
+		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(HANDOFF_DB) VIEW_CORNER=$$corner VIEW_MODE=func \
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
 	done
 	set -e; for mode in func shift; do \
-		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(FINAL_DB) VIEW_MODE=$$mode \
+		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(HANDOFF_DB) VIEW_MODE=$$mode \
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_sdc_$$mode.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_sdc_$$mode.log; exit 1; }; \
 	done
-	cp $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
-views: $(FINAL_GDS) $(VIEWS_DIR)/$(DESIGN).lef
+views: $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).lef
 
 # picture of the final layout, drawn by OpenROAD
 FINAL_PNG := $(FINAL_DIR)/$(DESIGN).png
@@ -130,7 +135,7 @@ $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 picture: $(FINAL_PNG)
 
 # the small picture committed under runs/ for the README, with the spare cell groups outlined
-RUNS_PICTURE_DEF ?= $(FINAL_DEF)
+RUNS_PICTURE_DEF ?= $(HANDOFF_DIR)/$(DESIGN).def
 runs-picture: $(RUNS_PICTURE_DEF) flow/picture.tcl scripts/picture_marks.py
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUNS_PICTURE_DEF) PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.25 \
 		$(OPENROAD) -exit flow/picture.tcl > $(BUILD)/runs_picture.log 2>&1 || { tail -20 $(BUILD)/runs_picture.log; exit 1; }

@@ -52,18 +52,21 @@ check-stage-wns:
 	$(PYTHON) scripts/stage_wns.py --stages $(STAGE_TABLES) --signoff $(SIGNOFF_REPORT) \
 		$(if $(wildcard $(SIGNOFF_ENDPOINTS)),--signoff-endpoints $(SIGNOFF_ENDPOINTS))
 
-# hand-off views read back against the final database, the flat block's timing and the sign-off's
+# hand-off views read back against the layout that they come from (the ECO's), its flat timing
+# and its sign-off's
 STA ?= sta
-SIGNOFF_PARASITICS := $(BUILD)/signoff/$(DESIGN)/parasitics
+HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_eco
 check-views: $(TECH_TCL)
-	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(FINAL_DIR) --design $(DESIGN) --tech $(TECH_TCL) \
-		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(SIGNOFF_REPORT) \
-		--signoff-parasitics $(SIGNOFF_PARASITICS) --sta "$(STA)" --work $(CHECKS_DIR)/views
+	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(HANDOFF_DIR) --design $(DESIGN) --tech $(TECH_TCL) \
+		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(HANDOFF_SIGNOFF)/report.json \
+		--signoff-parasitics $(HANDOFF_SIGNOFF)/parasitics --sta "$(STA)" --work $(CHECKS_DIR)/views
 
 # reach of the spare cell groups over every row site of the final layout
 check-spares: $(TECH_TCL)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --tech $(TECH_TCL) \
 		--out $(CHECKS_DIR)/spares.txt
+	$(PYTHON) scripts/check_spares.py --def $(HANDOFF_DIR)/$(DESIGN).def --settings flow/settings.tcl --tech $(TECH_TCL) \
+		--out $(CHECKS_DIR)/spares_eco.txt
 
 # the testbench on the RTL at LANES = 2
 check-lanes2: $(CELL_MODELS)

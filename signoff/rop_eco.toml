@@ -1,4 +1,4 @@
-# Release 1.2: the metal-only ECO of the release 1.1 layout, on the RTL with the ECO's patches
+# Release 1.2: the metal-only ECO of the base layout, on the RTL with the ECO's patches
 include = "signoff/rop_eco.limits.toml"
 name = "rop_eco"
 # written by make from design.json, with the sources of the patched copy (make eco-rtl)
@@ -10,12 +10,12 @@ synth = "build/rop_eco/synth/rop.v"
 def = "build/rop_eco/final/rop.def"
 gds = "build/rop_eco/final/rop.gds"
 
-# The spare cells and the base layers of release 1.1 are kept, and only the metal above them
-# changes, so the masks below the metal are reused.
+# The base layout (the release 1.1 RTL with spare cells) keeps its cells and base layers, and only
+# the metal above them changes, so the masks below the metal are reused.
 [frozen]
 start = "build/rop/final/rop.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "metal-only ECO on spare cells placed in the release 1.1 layout: the base layers, the block's pins and outline and the clock tree stay as built"
+reason = "metal-only ECO on spare cells placed in the base layout: the base layers, the block's pins and outline and the clock tree stay as built"
 
 # The ECO adds, removes, moves and resizes no cell: the new gate is a spare cell already placed.
 [[goal]]
@@ -34,12 +34,12 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets that the ECO rewires: pipe_ren, rd_needs_tile, the quad_ok net, the tie net of the
-# spare group and the new output net of pipe_ren's old driver. A change of that count is made
-# in the value below alone.
+# The nets whose wiring the ECO changes: pipe_ren, rd_needs_tile, the quad_ok net and the tie net
+# of the spare group. The old driver of pipe_ren keeps its place on a new net of its own, which
+# holds one pin and no wire. A change of that count is made in the value below alone.
 [[goal]]
 figure = "nets_rerouted_beyond_eco"
-value = "nets_rerouted - 5"
+value = "nets_rerouted - 4"
 min = 0
 max = 0
 
