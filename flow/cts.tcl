@@ -73,7 +73,8 @@ foreach iterm $gate_iterms {
 # register trees
 # The skew bound keeps the port registers within 30 ps of the mean arrival. Without it the tree
 # builder spends skew on slack.
-clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) -max_skew 30
+clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) -max_skew 30 \
+    -sink_clustering_max_diameter $clock_leaf_diameter
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

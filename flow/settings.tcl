@@ -39,6 +39,13 @@ set clock_layers {M4 M7}
 set top_signal_layer M7
 set supply_layers {M8 M9}
 
+# clock tree
+# A leaf buffer takes sinks within this span (um). With the tree builder's own spans, one leaf of
+# the B2 registers took 46 sinks over 23 x 22 um, 78 um of wire and 85 ps at SS after routing,
+# against 45 ps for its neighbours, and 180 port registers ended over 45 ps from the mean clock
+# arrival (run r21's base). At 15 um the worst lay 24 ps from it.
+set clock_leaf_diameter 15
+
 # taps
 set tap_distance 25
 
