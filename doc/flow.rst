@@ -69,6 +69,53 @@ uncertainty of the constraints.
 
 .. include:: generated/tech_margins.rst
 
+Spare cells and kept nets
+=========================
+
+From release 1.2 the base layout carries groups of spare cells, and synthesis keeps by name the
+nets that a later fix will reach for (*pileus-ROP specification*, Spare cells). Both serve the
+metal-only ECO below.
+
+Kept nets
+---------
+
+The synthesis script keeps every net of the top level that is not a block port, since the top
+level only wires the units together, and the tile control's ``quad_ok``. A kept net keeps its
+name and a driver of its own, and synthesis puts no buffer on it. Nets of more than 16 pins are
+left free. These are the broadcast nets of the engine's slot ownership, the write masks and the
+resets, up to 792 pins, and kept unbuffered they put the clock out of reach of synthesis, which
+then relaxes every path. The script stops if ``pipe_ren``, ``rd_needs_tile`` or
+``rd_tile_wait`` is missing, and it logs the count of kept and free nets.
+
+Spare placement
+---------------
+
+The placement stage sources ``flow/spares.tcl`` after the first placement, the pins, the scan
+chains and the port buffers, and before the timing- and routability-driven global placement, so
+that this placement sees the groups and spreads the logic round them. A group holds the cells of ``spare_group`` in
+``flow/settings.tcl`` on two abutting rows of about equal width. Groups are placed in three
+passes:
+
+1. one in the middle of each of the eight pin channels;
+2. one near each node of a checkerboard lattice of 17 um pitch (``spare_pitch``) over the core,
+   skipped where a group already lies close;
+3. one more at the sampled row site farthest from any group, repeated until every site, sampled
+   on every row at a 1 um step, lies within 19 um of a group's farthest cell (``spare_reach``
+   less ``spare_reach_margin``).
+
+Each group takes the nearest free place on two rows, clear of fixed cells such as the taps and of
+the three rows either side of each macro clock pin, where placement later moves the
+register-file clock gates. Its cells are placed
+FIRM. The gates and the tie net are ``dont_touch``. The gate inputs and the flop's D are on the
+group's tie cell (net ``spare_<group>_low``), and the outputs are open. The flop's clock is on the
+``clk`` root net, and the flop is left without ``dont_touch``, so that the clock stage gives it a
+leaf of the register tree. The stage writes ``place/reports/place_spares.txt`` with the groups,
+cells, pin-channel groups and the farthest sampled site.
+
+``make check-spares`` measures the reach again over every row site of the final DEF of the base
+and of the ECO's layout, and fails above ``spare_reach`` (20 um). A group counts only when all of
+its cells are present. With group 30 taken out of a placed layout the check failed at 34.56 um.
+
 Estimates against sign-off
 ==========================
 
@@ -125,9 +172,12 @@ Metal-only ECO
 ==============
 
 ``make eco-fix`` changes the netlist of a finished layout on its spare cells and its wiring
-alone. It reads ``build/rop/final/rop.odb`` and ``rop.def`` as they lie, without building them,
-and writes the DEF, database, netlist, parasitics and GDS of the result into
-``build/rop_eco/final/``, with a stamp for each step as the other stages have:
+alone. In ``make signoff`` it runs once the base has been signed off as ``rop``, and its result is
+signed off as ``rop_eco`` and gives the hand-off views. It reads the base's final database and
+DEF (``build/rop/final/rop.odb`` and ``rop.def``) without making them a prerequisite, so a copied
+layout does not start the stages before it again, and it writes the DEF, database, netlist,
+parasitics and GDS of the result into ``build/rop_eco/final/``, with a stamp for each step as the
+other stages have:
 
 1. The edit session reads the final database and sources the edit, ``flow/eco_fix_pipe_ren.tcl``
    for release 1.2 or the files named in ``ECO_FIX_EDIT``. It stops if any cell, fill included,
