@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 290.4
-     - 216.5
-     - 174.3
+     - 282.7
+     - 211.3
+     - 170.2
    * - ``ring_clk``
-     - 300.3
-     - 222.7
-     - 177.5
+     - 278.7
+     - 206.8
+     - 165.0

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,21 +11,21 @@
    * - Core
      - 181.44 x 120.96 um
    * - Cells after synthesis
-     - 44,663
+     - 47,562
    * - Placed cells, with tree, repair, hold and tap cells
-     - 53,685
+     - 59,215
    * - Registers
-     - 11,248
+     - 11,258
    * - Cell area, register-file area
-     - 8,453.5 um2, 4,494.3 um2
+     - 8,853.4 um2, 4,494.3 um2
    * - Utilization of the core
-     - 59.6%
+     - 61.4%
    * - Signal wire, vias
-     - 423.7 mm, 556,297
+     - 434.5 mm, 577,348
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 300.3 ps, 38.7 ps, 26.4 ps
+     - 282.7 ps, 41.0 ps, 24.2 ps
    * - Sustained rate, two layers per tile (window, whole stream)
      - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,49 +14,49 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 92.69
+     - 0.78 to 93.71
    * - ``stat_stall_hazard``
      - output
      - west
-     - M4
-     - 1
-     - 79.31
-   * - ``stat_stall_tile``
-     - output
-     - west
      - M6
      - 1
-     - 79.50
-   * - ``stat_retire``
-     - output
-     - west
-     - M4
-     - 1
-     - 81.04
+     - 80.53
    * - ``quad_valid``
      - input
      - west
-     - M4
+     - M6
      - 1
-     - 81.32
+     - 80.78
    * - ``quad_ready``
      - output
      - west
-     - M6
+     - M4
      - 1
-     - 81.42
-   * - ``stat_flush_done``
+     - 80.84
+   * - ``stat_stall_tile``
+     - output
+     - west
+     - M4
+     - 1
+     - 80.94
+   * - ``stat_retire``
      - output
      - west
      - M6
      - 1
-     - 82.58
+     - 81.55
    * - ``stat_idle``
      - output
      - west
      - M4
      - 1
-     - 83.34
+     - 82.76
+   * - ``stat_flush_done``
+     - output
+     - west
+     - M4
+     - 1
+     - 85.26
    * - ``scan_in``
      - input
      - north
@@ -68,55 +68,55 @@
      - north
      - M5, M7
      - 32
-     - 50.80 to 64.40
+     - 49.07 to 63.95
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 53.14 to 65.87
+     - 52.72 to 65.39
    * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 54.83
-   * - ``ring_in_valid``
-     - input
-     - north
-     - M5
-     - 1
-     - 63.56
+     - 54.54
    * - ``ring_out_valid``
      - output
      - north
-     - M5
+     - M7
      - 1
-     - 65.68
+     - 62.48
+   * - ``ring_in_valid``
+     - input
+     - north
+     - M7
+     - 1
+     - 63.25
    * - ``scan_en``
      - input
      - north
      - M5
      - 1
-     - 66.25
+     - 64.81
    * - ``ring_rst_n``
      - input
      - north
-     - M7
+     - M5
      - 1
-     - 67.47
+     - 65.87
    * - ``rst_n``
      - input
      - north
      - M5
      - 1
-     - 67.50
+     - 66.16
    * - ``scan_out``
      - output
      - north
      - M5, M7
      - 8
-     - 67.79 to 68.24
+     - 67.40 to 68.24
    * - ``clk``
      - input
      - north
@@ -129,54 +129,54 @@
      - M7
      - 1
      - 68.37
-   * - ``l2_req_data``
-     - output
-     - east
-     - M4, M6
-     - 256
-     - 39.57 to 78.61
    * - ``l2_rsp_data``
      - input
      - east
      - M4, M6
      - 256
-     - 43.60 to 88.43
+     - 42.16 to 87.66
+   * - ``l2_req_data``
+     - output
+     - east
+     - M4, M6
+     - 256
+     - 46.10 to 72.88
    * - ``l2_req_valid``
      - output
      - east
      - M6
      - 1
-     - 83.09
+     - 84.11
    * - ``l2_rsp_credit``
      - output
      - east
-     - M4
+     - M6
      - 1
-     - 83.24
-   * - ``l2_req_load``
-     - output
-     - east
-     - M4
-     - 1
-     - 83.34
+     - 84.37
    * - ``l2_req_addr``
      - output
      - east
      - M4, M6
      - 27
-     - 83.47 to 87.85
-   * - ``l2_req_credit``
+     - 85.16 to 88.43
+   * - ``l2_req_load``
+     - output
+     - east
+     - M4
+     - 1
+     - 85.55
+   * - ``l2_rsp_valid``
      - input
      - east
      - M6
      - 1
-     - 85.39
-   * - ``l2_rsp_valid``
+     - 86.67
+   * - ``l2_req_credit``
      - input
      - east
      - M4
      - 1
-     - 88.04
+     - 86.80
    * - ``VDD``
      - inout
      - over the die

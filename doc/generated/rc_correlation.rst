@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 55,297
-     - 1,598.7
-     - 1,589.5
-     - +0.6
+     - 62,361
+     - 1,775.0
+     - 1,791.0
+     - -0.9
      - yes
-     - 10,871.7
-     - 11,348.6
-     - -4.2
-     - yes
+     - 12,176.3
+     - 13,539.5
+     - -10.1
+     - **no**
    * - M3
-     - 99,490
-     - 3,140.8
-     - 3,055.3
-     - +2.8
+     - 101,739
+     - 3,189.5
+     - 3,130.0
+     - +1.9
      - yes
-     - 17,440.9
-     - 17,191.1
-     - +1.5
+     - 17,519.3
+     - 16,865.6
+     - +3.9
      - yes
    * - M4
-     - 97,173
-     - 1,763.8
-     - 1,736.1
-     - +1.6
+     - 97,633
+     - 1,810.1
+     - 1,741.7
+     - +3.9
      - yes
-     - 17,182.6
-     - 17,670.3
-     - -2.8
+     - 17,633.6
+     - 17,881.7
+     - -1.4
      - yes
    * - M5
-     - 67,262
-     - 1,318.0
-     - 1,274.8
-     - +3.4
+     - 70,798
+     - 1,387.5
+     - 1,340.6
+     - +3.5
      - yes
-     - 14,100.1
-     - 13,871.3
-     - +1.6
+     - 14,616.3
+     - 14,306.8
+     - +2.2
      - yes
    * - M6
-     - 66,779
-     - 932.9
-     - 783.7
-     - +19.0
+     - 64,351
+     - 911.1
+     - 756.4
+     - +20.5
      - **no**
-     - 13,064.9
-     - 11,140.7
-     - +17.3
+     - 12,655.4
+     - 10,501.9
+     - +20.5
      - **no**
    * - M7
-     - 38,339
-     - 529.8
-     - 472.3
-     - +12.2
+     - 38,288
+     - 547.8
+     - 473.4
+     - +15.7
      - **no**
-     - 6,815.3
-     - 7,044.6
-     - -3.3
+     - 6,953.0
+     - 6,702.7
+     - +3.7
      - yes
 
-Outside 5% in this run: M6 R +19.0%, M6 C +17.3%, M7 R +12.2%.
+Outside 5% in this run: M2 C -10.1%, M6 R +20.5%, M6 C +20.5%, M7 R +15.7%.

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
-.. |run| replace:: r20
-.. |commit| replace:: 6e4574e
+.. |run| replace:: r23
+.. |commit| replace:: 8942081
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +35.0
-     - +16.6
+     - +28.6
+     - +17.7
    * - func
      - TT
-     - +162.3
-     - +9.6
+     - +156.2
+     - +10.4
    * - func
      - FF
-     - +211.0
-     - +3.0
+     - +213.8
+     - +4.4
    * - shift
      - SS
-     - +3070.1
-     - +16.6
+     - +3059.7
+     - +17.7
    * - shift
      - TT
-     - +3336.1
-     - +9.6
+     - +3324.6
+     - +10.4
    * - shift
      - FF
-     - +3482.2
-     - +3.0
+     - +3472.2
+     - +4.4

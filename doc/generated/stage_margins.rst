@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1771.9
+     - -1714.5
      - too much
    * - floorplan
      - 50
-     - -1620.1
+     - -1581.5
      - too much
    * - place
      - 40
-     - +57.3
-     - too little
+     - +36.6
+     - enough
    * - cts
      - 25
-     - +8.8
-     - too much
+     - +13.3
+     - enough
    * - grt
      - 20
-     - -5.4
+     - -1.6
      - too much
    * - route
      - 0
-     - -1.0
+     - -3.8
      - enough

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1736.9
-     - -900984.9
-     - 14,187
-     - -1771.9
+     - -1686.0
+     - -857947.5
+     - 14,196
+     - -1714.5
    * - floorplan
-     - -1585.1
-     - -810997.9
-     - 14,193
-     - -1620.1
+     - -1552.9
+     - -786116.6
+     - 14,202
+     - -1581.5
    * - place
-     - 92.2
+     - 65.2
      - 0.0
-     - 36,698
-     - +57.3
+     - 36,727
+     - +36.6
    * - cts
-     - 43.8
+     - 41.9
      - 0.0
-     - 36,698
-     - +8.8
+     - 36,727
+     - +13.3
    * - grt
-     - 29.6
+     - 27.0
      - 0.0
-     - 36,698
-     - -5.4
+     - 36,727
+     - -1.6
    * - route
-     - 34.0
+     - 24.8
      - 0.0
-     - 36,698
-     - -1.0
+     - 36,727
+     - -3.8
    * - sign-off
-     - 35.0
+     - 28.6
      -
      -
      - 0.0

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /work/r20/build/ (run r20, commit 6e4574e). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,55 +11,55 @@
    * - ``rop.gds``
      - none
      - none
-     - 91.37
-     - ``7d888a6933debb96``
+     - 92.78
+     - ``4459bc4982487aa9``
    * - ``rop.lef``
      - SS
      - func
      - 0.16
-     - ``37050099fb95b3b9``
+     - ``f1b046ba30c1320e``
    * - ``rop.v``
      - SS
      - func
-     - 6.82
-     - ``261d47e0af75977d``
+     - 7.44
+     - ``284b9a4efa9dc860``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.59
-     - ``1cbcac045a330534``
+     - 2.54
+     - ``018165aceefbf0ad``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.63
-     - ``3bfa82e222d38bbf``
+     - 2.60
+     - ``42f6b8e3633d49cf``
    * - ``rop_FF.lib``
      - FF
      - func
-     - 2.61
-     - ``6a7dfe850b30a5f7``
+     - 2.58
+     - ``06d1dbd1308200ff``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 59.57
-     - ``494e1279a5c3a5ea``
+     - 61.78
+     - ``39142dfe3d5b7d48``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 59.57
-     - ``03625f2353176137``
+     - 61.78
+     - ``877c42aba63ceb71``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 59.57
-     - ``78013995d2298641``
+     - 61.78
+     - ``737a93ef3008b16d``
    * - ``rop_func.sdc``
      - all
      - func
      - 0.39
-     - ``5a0d0428d8195ebe``
+     - ``30f2a51112e94b1d``
    * - ``rop_shift.sdc``
      - all
      - shift
      - 0.38
-     - ``73e89b3a26c7dadd``
+     - ``dad93231b748d11f``
