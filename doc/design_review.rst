@@ -236,20 +236,23 @@ worked cases through it, and it carries the fix of each finding below.
        spare AND2 at the driver of ``pipe_ren``, reading ``rd_needs_tile`` and ``quad_ok``, found
        by query. The ECO stage stops if a net is missing. Groups also stand in every pin channel.
      - The ECO stage's log of the nets found and the spare used; the sign-off's ``equiv`` and
-       ``rtl`` checks of ``rop_eco``; ``make check-spares`` over every row site.
+       ``rtl`` checks of ``rop_eco``; ``make check-spares`` over every row site. Run r23: the three
+       nets found, ``spare_36_and2`` taken 6.63 um from the centre of the pins, ``equiv`` and
+       ``rtl`` passed, 18.90 um.
    * - S2
      - The ECO stage reads the routed database, which has no fill. The fixed layout then needs the
        finishing stage, whose fillers all count as added cells under ``base_layers``.
      - serious
      - The ECO starts from the base's final database, signed off as ``rop``, fill included.
-     - The sign-off's ``frozen`` check of ``rop_eco`` (no cell added).
+     - The sign-off's ``frozen`` check of ``rop_eco`` (no cell added). Run r23: 0 cells added,
+       removed, moved or resized, and ``base_layers`` unchanged.
    * - S3
      - A configuration must include the locked limits file of its own name. With only the block's
        limits locked, ``rop_eco`` fails the lock check and can never pass.
      - serious
      - The ECO configuration's limits are locked with the same values as the block's, and its own
        targets are goals in its configuration.
-     - The sign-off's ``lock`` check of ``rop_eco``.
+     - The sign-off's ``lock`` check of ``rop_eco``. Run r23: passed in both configurations.
    * - S4
      - The router moves neighbouring nets and clock trunks on an ECO, and the ``clock_tree`` item
        compares cells and sinks, not wires. A moved trunk shifts arrivals against +3.0 ps of hold
@@ -259,6 +262,7 @@ worked cases through it, and it carries the fix of each finding below.
        session and spliced back. ``nets_rerouted`` must equal the changed nets, hold is taken
        again at FF first, and each group holds a delay cell.
      - The sign-off's ``frozen`` check (nets rerouted) and hold ``slack`` at FF of ``rop_eco``.
+       Run r23: 4 nets rerouted, ``clock_tree`` unchanged, hold +4.4 ps at FF as in ``rop``.
    * - S5
      - With the hazard stall in the qualifier, the critical control path moves onto the read
        gates, whose clock leads the registers by about 125 ps at SS. The base has no such path to
@@ -266,25 +270,29 @@ worked cases through it, and it carries the fix of each finding below.
      - serious
      - The hazard stays out of the qualifier. Reads during a hazard stall hit the quad's own tile
        and are allowed.
-     - The sign-off's setup ``slack`` at SS of ``rop_eco``.
+     - The sign-off's setup ``slack`` at SS of ``rop_eco``. Run r23: +28.6 ps, as in ``rop``.
    * - S6
      - "READY or turning READY" leaves out the rendering slot, and taken literally drops every read
        of the render slot.
      - minor
      - The qualifier is ``quad_ok``, since ``slot_ready`` covers rendering and ready.
      - The locked testbench on the patched RTL; ``make check-gating``'s count of first-clock reads.
+       Run r23: 16 of 16 bench items of ``rop_eco`` passed; 91 first-clock reads, each serving the
+       quad at RD.
    * - S7
      - The mutant check does not see into assertions and leaves out mutants that only change a
        power-saving enable, so the new assertion kills no mutant.
      - minor
      - The plan claims no such kill. The gating check's count measures the fix.
-     - ``make check-gating`` on the patched RTL (no idle pipeline read).
+     - ``make check-gating`` on the patched RTL (no idle pipeline read). Run r23: 0 idle reads in
+       each of the 12 bench runs.
    * - S8
      - Spares inserted after the routability-driven placement land unseen in the band where run
        r19 went one M2 track over.
      - minor
      - Spares go in as fixed cells before that placement.
-     - Global-route overflow of the base; ``make check-spares``.
+     - Global-route overflow of the base; ``make check-spares``. Run r23: no overflow after the
+       global route's extra rounds, 18.90 um.
 
 Mutants
 =======
