@@ -235,3 +235,34 @@ width tables, so the scratch session counts those violations before the route an
 same ones after it, and none that touches a changed net. The splice requires that the held
 wiring and the cells come out of the route exactly as the session read them. The final check
 then counts places inside a non-default rule's spacing on the real shapes.
+
+Against sign-off
+----------------
+
+In run r23 the stage took about 2.5 minutes on the base's final layout, 78 s of it in the 12
+timing sessions. The scratch layout held 63,195 nets, 1,780 of their shapes widened, and routed
+the 4 changed nets that carry wire in 37 um with 85 vias. The stage's timing of the result, with
+the router's extraction, and the sign-off of ``rop_eco`` compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO stage
+     - Sign-off of ``rop_eco``
+   * - Setup WNS, func at SS
+     - +29.9 ps
+     - +28.6 ps
+   * - Setup WNS, shift at SS
+     - +3066.8 ps
+     - +3059.4 ps
+   * - Hold WNS, func at FF
+     - +5.3 ps
+     - +4.4 ps
+   * - Hold WNS, func at SS
+     - +18.4 ps
+     - +17.7 ps
+
+In the functional mode the stage reads 1.3 ps more setup slack at SS and 0.9 ps more hold slack
+at FF than the sign-off, and in the shift mode 7.4 ps more setup slack. A fix that leaves less
+than that at the stage is decided by the sign-off alone.
