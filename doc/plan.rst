@@ -376,8 +376,10 @@ Synthesis keeps the nets of the top level, which only wires the units together, 
 control's ``quad_ok``. A kept net has a driver of its own and gets no buffers in synthesis. The
 broadcast nets of more than 16 pins (the engine's slot ownership, the write masks and the
 resets, 27 nets) are left to synthesis, because unbuffered they put the clock out of its reach,
-and synthesis then relaxes every path. The kept nets cost 2,915 cells after synthesis (47,578
-against 44,663 in release 1.1).
+and synthesis then relaxes every path. The kept nets cost 2,899 cells after synthesis, 47,562
+against 44,663 in release 1.1 (the sign-off's count, runs r23 and r20). The base of release 1.2
+meets setup at SS with 28.6 ps to spare, against 35.0 ps in release 1.1, and hold at FF with
+4.4 ps against 3.0 ps (run r23).
 
 Power grid
 ==========
