@@ -368,7 +368,9 @@ The spare flop's D is tied too, but its clock is on the ``clk`` root, so the tre
 a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
 the tree, and its clock arrival is already balanced. Tying the clock instead would save the
 flops' clock power, well under 1 mW for all of them, but a fix would have to join the flop to a
-leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. The
+leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. Tied
+clocks also leave 60 unclocked registers, which the constraint check of every layout stage and
+the sign-off's ``constrained`` check refuse (tried on a development layout of release 1.2). The
 spare flops are left free of ``dont_touch``, because the tree builder stops on a ``dont_touch``
 flop, and they stay off the scan chains, because their D is constant.
 
