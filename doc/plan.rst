@@ -363,9 +363,9 @@ gates go. The groups are placed as fixed cells before the routability-driven pla
 placement sees them. ``make check-spares`` measures the reach over every row site of the final
 layout and fails above 20 um.
 
-The gates are ``dont_touch``, with their inputs on the group's tie cell (net ``spare_<group>_low``) and their outputs open.
-The spare flop's D is tied too, but its clock is on the ``clk`` root, so the tree builder gives it
-a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
+The gates are ``dont_touch``, with their inputs on the group's tie cell (net
+``spare_<group>_low``) and their outputs open. The spare flop's D is tied too, but its clock is
+on the ``clk`` root, so the tree builder gives it a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
 the tree, and its clock arrival is already balanced. Tying the clock instead would save the
 flops' clock power, well under 1 mW for all of them, but a fix would have to join the flop to a
 leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. Tied
