@@ -94,7 +94,8 @@ check counts the nets whose wiring changed, and ``eco_pipe_ren_spent`` is new an
 ECO configuration's goals, run with it (``--only frozen,goals``), passed the four cell counts and
 failed ``nets_rerouted_beyond_eco`` at -1 (at least 0). Their bench and die area goals had no
 figures in that run. Either the goal counts the four routed nets, or the spent net is counted
-some other way, since the layout has no fifth net to route.
+some other way, since the layout has no fifth net to route. The ECO configuration's goal now
+counts the four nets whose wiring changes (commit 1028a8c), and in run r23 it passed.
 
 On the earlier copy it could not run. Its netlist from the start DEF has a net and a cell both
 named ``spare_0_tie``, which the check's netlist reader refuses. That is why the tie nets were
