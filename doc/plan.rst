@@ -363,12 +363,14 @@ gates go. The groups are placed as fixed cells before the routability-driven pla
 placement sees them. ``make check-spares`` measures the reach over every row site of the final
 layout and fails above 20 um.
 
-The gates are ``dont_touch``, with their inputs on the group's tie cell (net ``spare_<group>_low``) and their outputs open.
-The spare flop's D is tied too, but its clock is on the ``clk`` root, so the tree builder gives it
-a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
+The gates are ``dont_touch``, with their inputs on the group's tie cell (net
+``spare_<group>_low``) and their outputs open. The spare flop's D is tied too, but its clock is
+on the ``clk`` root, so the tree builder gives it a leaf like any other register. A fix that uses the flop then changes no clock net and no sink of
 the tree, and its clock arrival is already balanced. Tying the clock instead would save the
 flops' clock power, well under 1 mW for all of them, but a fix would have to join the flop to a
-leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. The
+leaf buffer, which moves that leaf's arrival against the few picoseconds of hold margin. Tied
+clocks also leave 60 unclocked registers, which the constraint check of every layout stage and
+the sign-off's ``constrained`` check refuse (tried on a development layout of release 1.2). The
 spare flops are left free of ``dont_touch``, because the tree builder stops on a ``dont_touch``
 flop, and they stay off the scan chains, because their D is constant.
 
@@ -376,8 +378,10 @@ Synthesis keeps the nets of the top level, which only wires the units together, 
 control's ``quad_ok``. A kept net has a driver of its own and gets no buffers in synthesis. The
 broadcast nets of more than 16 pins (the engine's slot ownership, the write masks and the
 resets, 27 nets) are left to synthesis, because unbuffered they put the clock out of its reach,
-and synthesis then relaxes every path. The kept nets cost 2,915 cells after synthesis (47,578
-against 44,663 in release 1.1).
+and synthesis then relaxes every path. The kept nets cost 2,899 cells after synthesis, 47,562
+against 44,663 in release 1.1 (the sign-off's count, runs r23 and r20). The base of release 1.2
+meets setup at SS with 28.6 ps to spare, against 35.0 ps in release 1.1, and hold at FF with
+4.4 ps against 3.0 ps (run r23).
 
 Power grid
 ==========
