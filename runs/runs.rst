@@ -1,5 +1,7 @@
-===Run table
-===
+=========
+Run table
+=========
+
 Each row is one run of the flow on the full design (``LANES = 4``). Setup WNS and TNS are at SS
 with 5% OCV and the specification's uncertainty, against the stage's own margin where one is
 named. Hold is at FF. The records beside this table give the cause and fix of each run that
@@ -245,3 +247,24 @@ decided something.
      - 0
      - release 1.2 fix on ``spare_36_and2``: 5 nets changed, 37 um of new wire, no cell changed;
        timing from the router's sessions, frozen passes with 4 nets rerouted
+   * - r22
+     - 1028a8c
+     - release, stopped in the sign-off of ``rop``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - release 1.2, first try: stopped because a development build of the same commit, with the
+       same final DEF, failed the port skew of ``clk`` (52.7 ps against 45.45 ps)
+   * - r23
+     - 8942081
+     - release
+     - +28.6
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - release 1.2: SIGNOFF PASS for ``rop`` and ``rop_eco``, and with --release; 104.05 mW (target
+       103.9 mW missed), ECO 0 cells changed and 4 nets rerouted, view check misses ``scan_in`` by
+       0.4 ps
