@@ -1,16 +1,171 @@
 =======================
-pileus-ROP release 1.1
+pileus-ROP release 1.2
 =======================
+
+Release 1.2 adds groups of spare cells to the layout and makes its first functional fix on them
+in the metal and via layers alone. It was signed off in run r23: ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone of commit 8942081 into an empty build folder, followed
+by ``signoff run --release`` for ``signoff/rop.toml`` and for ``signoff/rop_eco.toml`` on the same
+build. The repository is handed over as its main branch alone, so releases are named here by
+their commits: 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7. Commits after
+8942081 change documents, run records and the open items only (``git diff 8942081 --stat``).
+
+Release 1.2 has two configurations. ``rop`` is the base layout, the RTL of release 1.1 with the
+spare cells. ``rop_eco`` is that layout after the metal-only ECO, on the RTL with the patches of
+``eco/``, and the hand-off views come from it.
+
+Verdict
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rop``
+     - ``rop_eco``
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
+
+The project's own checks (``make checks``) ran once in the same target. Seven pass: scan shift,
+the four-state reset check, the SLVT share, stage WNS, the two-lane bench, the register-file
+clock gating on both RTLs and the spare reach. The R/C correlation and the hand-off view check
+fail, as listed below, so the ``make signoff`` target exits with an error after both sign-offs
+passed.
+
+Run r22, the first release run on commit 1028a8c, was stopped during the sign-off of ``rop``.
+A development build of that commit, whose final DEF was byte for byte r22's, had failed the
+sign-off's ``clocks`` check on the port skew of ``clk`` (52.7 ps at FF against 45.45 ps, 180 to
+221 port registers over). Commit 8942081 bounds the span of a clock leaf's sinks to 15 um, and
+r23 measured 24.2 ps (*r23: release run 1.2*, Port skew).
+
+Changes since release 1.1
+=========================
+
+- The read enable of the pipeline is ``rd_needs_tile && !rd_tile_wait``, so a quad that waits at
+  RD for its tile reads no macro (*pileus-ROP specification*, Register-file clock gating). The
+  change is a patch to a copy of ``rtl/`` (``make eco-rtl``), with an assertion in ``rop`` that a
+  slot that the pipeline owns is read only while it holds the quad's tile READY. ``rtl/`` stays
+  at release 1.1 and is the base's RTL.
+- The layout carries 60 groups of 15 spare cells, placed as fixed cells before the
+  routability-driven placement, one in each pin channel and the rest on a lattice, so that every
+  row site has a whole group within 20 um (``make check-spares``). The spare flops are clocked
+  from the ``clk`` tree (*pileus-ROP specification*, Spare cells).
+- Synthesis keeps the nets between the units and ``quad_ok`` by name, each on a driver of its own,
+  and leaves the 27 broadcast nets of more than 16 pins free. The block synthesizes to 47,562
+  cells against 44,663 (the sign-off's count).
+- The fix is made on the base's final database by ``make eco-fix``: ``pipe_ren`` is driven by
+  ``spare_36_and2`` from ``rd_needs_tile`` and ``quad_ok``, the changed nets are routed with every
+  other net held, and the result is timed at every mode and corner. The ECO configuration
+  ``rop_eco`` freezes the base layers, ports, pins, pin order, outline and clock tree against the
+  base, and its goals allow no cell added, removed, moved or resized and exactly 4 nets
+  rerouted.
+- A leaf buffer of the clock trees takes sinks within 15 um (commit 8942081). The trees have
+  1,597 buffers against 615 in release 1.1.
+- ``make signoff`` signs off both configurations, and the hand-off views, the picture and the
+  view check come from the ECO's layout. ``make check-gating`` runs on both RTLs.
+- The locked testbench is unchanged, and the lock check passes in both configurations.
+
+Main figures
+============
+
+Figures of run r23 are those of ``rop_eco``, and equal ``rop``'s where only one is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (r20)
+     - 1.2 (r23)
+   * - Power on the workload at TT (target at most 103.9 mW)
+     - 102.9 mW
+     - 104.1 mW, **missed**
+   * - of it in the register files (target at most 90 mW)
+     - 71.1 mW
+     - 71.1 mW
+   * - Setup WNS, func at SS / shift at SS
+     - +35.0 ps / +3.07 ns
+     - +28.6 ps / +3.06 ns
+   * - Hold WNS, worst (func at FF)
+     - +3.0 ps
+     - +4.4 ps
+   * - Port skew of ``clk``, worst corner (at most 45.45 ps)
+     - 26.4 ps
+     - 24.2 ps
+   * - Sustained quad rate, two layers / one layer per tile
+     - 99.76% / 95.48% of peak
+     - 99.76% / 95.48% of peak
+   * - Static IR drop, worst rail
+     - 1.16% (8.1 mV)
+     - 1.16% (8.1 mV)
+   * - Cells after synthesis; cells placed, SLVT share
+     - 44,663; 53,685, 12.6%
+     - 47,562; 59,215 with 900 spare cells, 10.8%
+   * - Die area
+     - 23,272.0 um2
+     - 23,272.0 um2
+   * - Farthest row site from a whole spare group (at most 20 um)
+     - no spare cells
+     - 18.90 um
+   * - ECO: cells added, removed, moved or resized; nets rerouted
+     - no ECO
+     - 0, 0, 0, 0; 4
+   * - Idle pipeline reads over the 12 bench runs; reads in the first clock of READY
+     - 13,600; 96
+     - 0; 91 (target 96, **missed**)
+   * - Coverage, lines and branches; mutants
+     - 99.8%, 99.3%; 30 of 30 and 20 of 20
+     - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
+   * - Global-route R/C figures outside 5%
+     - 3 of 14
+     - 4 of 14
+
+The tables in the hand-off notes and the flow bring-up record come from run r23, the sign-off
+tables from the base's report.
+
+Missed targets and open items
+=============================
+
+- Power on the workload at TT is 104.05 mW in both configurations, 0.15 mW over the release's
+  target of 103.9 mW. The clock network draws 6.5 mW against 5.6 mW in release 1.1, with the
+  buffers of the 15 um leaves. The sign-off's own limits pass. This stands in ``signoff/pending``
+  with the attempts behind it.
+- The patched RTL reads in the first clock of READY 91 times over the 12 bench runs, against the
+  target of 96. The other 5 reads of release 1.1 were idle reads of slot 0, which the fix removes
+  by design. This stands in ``signoff/pending``.
+- Global-route R and C against extraction miss 5% on 4 of 14 figures (M2 C -10.1%, M6 R +20.5%,
+  M6 C +20.5%, M7 R +15.7%), so the hand-off condition that both flow correlation targets are met
+  is not reached. This stands in ``signoff/pending``, and the README says what limits it.
+- The check of the hand-off views fails on the ``scan_in`` setup of the SS and TT models, 5.4 and
+  5.0 ps below the flat block against 5 ps allowed. The models are pessimistic there. This stands
+  in ``signoff/pending``.
+
+The README lists the known weaknesses beside them, among them the reach check that counts a spent
+spare group as whole.
+
+Not run
+=======
+
+- ``make model`` on this commit. The protocol models have not changed since they last ran
+  without error.
+- An IR sweep over bump landing phases on the routed layout. The sign-off measures the centred
+  landing only.
+- No second fix was made on the ECO layout, so no run has used the spares of a database read back
+  from the ECO's DEF.
+
+Release 1.1
+===========
 
 Release 1.1 gates each of the 32 clock pins of the register files by its own enable. It was
 signed off in run r20: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
 6e4574e into an empty build folder, followed by ``signoff run signoff/rop.toml --release`` on the
-same build. The repository is handed over as its main branch alone, so releases are named here by
-their commits: 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7. Commits after 6e4574e
-change documents and run records only (``git diff 6e4574e --stat``).
+same build.
 
 Verdict
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +180,7 @@ Verdict
      - 7 pass (scan shift, four-state reset check, SLVT share, stage WNS, two-lane bench, register-file clock gating, hand-off views); the R/C correlation fails as listed below, so the ``make signoff`` target exits with an error
 
 Changes since release 1.0.1
-===========================
+---------------------------
 
 - Each register-file clock pin has an ICGx5 of its own in ``rop_sram_128x64``, enabled by its
   port's enable and opened by ``scan_mode`` (*pileus-ROP specification*, Register-file clock
@@ -43,7 +198,7 @@ Changes since release 1.0.1
 - The testbench is unchanged, and the lock check passes.
 
 Main figures
-============
+------------
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +240,7 @@ Main figures
 The tables in the hand-off notes and the flow bring-up record all come from run r20.
 
 Open items
-==========
+----------
 
 This item is listed in ``signoff/pending`` and is not met in this release:
 
@@ -96,7 +251,7 @@ This item is listed in ``signoff/pending`` and is not met in this release:
 The README lists the known weaknesses beside it, among them the hold slack of +3.0 ps at FF.
 
 Not run
-=======
+-------
 
 - ``make model`` on this commit. The protocol models have not changed since they last ran
   without error.
