@@ -67,7 +67,7 @@ sampled or launched on the rising edge of ``clk``; the ring ports use ``ring_clk
      - out
      - 1
      - clk
-     - One-cycle pulse when a FLUSH has completed (see `FLUSH`_).
+     - One-cycle pulse when a FLUSH has completed (see `Tile commands`_).
    * - ``stat_stall_hazard``
      - out
      - 1
