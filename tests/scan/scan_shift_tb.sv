@@ -52,6 +52,12 @@ module scan_shift_tb;
     ring_clk = ~ring_clk;
   end
 
+  // The shift window opens at the first falling edge and closes at the one after the last shift
+  // clock, so it holds one rising edge of clk for every shift cycle. It changes through nonblocking
+  // assignments, so that the pulse counters' falling-edge blocks still see the old value at both
+  // ends. The counters report as it closes.
+  logic shifting = 1'b0;
+
   logic [Chains-1:0] sent [MaxCycles];
   logic [Chains-1:0] seen [MaxCycles];
 
@@ -80,6 +86,7 @@ module scan_shift_tb;
     // Data changes at the falling edge and scan_out is sampled just before the rising one
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
+      if (cycle == 0) shifting <= 1'b1;
       for (int chain = 0; chain < Chains; chain++) begin
         scan_in[chain] = state[chain][0];
         state[chain] = step(state[chain]);
@@ -88,6 +95,9 @@ module scan_shift_tb;
       #4.5;
       seen[cycle] = scan_out;
     end
+    @(negedge clk);
+    shifting <= 1'b0;
+    #1;
 
     // Every flop starts unknown, so a chain shows its length as the number of edges before its
     // output is first known. Its parity is then the first output against the first bit in.
@@ -113,6 +123,50 @@ module scan_shift_tb;
     end
     $display("SCAN DONE %0d cycles, %0d chains failing", cycles, failures);
     $finish;
+  end
+
+endmodule
+
+// Rising edges of one clock pin in the shift window, and the shift cycles in which it did not rise
+// exactly once. The script binds one of these to every macro clock pin that it finds in the netlist.
+module scan_shift_pulses #(
+  parameter string Pin = ""
+) (
+  input logic clk,
+  input logic shifting,
+  input logic pin
+);
+
+  int rising = 0;
+  int clocks = 0;
+  int irregular = 0;
+  int unknown = 0;
+  int in_cycle = 0;
+  logic last = 1'bx;
+
+  // Only a 0 to 1 change counts as a pulse, and any X or Z inside the window counts against the pin.
+  always @(pin) begin
+    if (shifting) begin
+      if ($isunknown(pin)) unknown++;
+      else if (pin && last === 1'b0) begin
+        rising++;
+        in_cycle++;
+      end
+    end
+    last = pin;
+  end
+
+  always @(posedge clk) if (shifting) clocks++;
+
+  // cycle boundaries on the falling edge of clk
+  always @(negedge clk) begin
+    if (shifting && in_cycle != 1) irregular++;
+    in_cycle = 0;
+  end
+
+  always @(negedge shifting) begin
+    $display("SCAN pulses %s rising %0d clocks %0d irregular %0d unknown %0d", Pin, rising, clocks, irregular,
+             unknown);
   end
 
 endmodule
