@@ -13,13 +13,14 @@ $(CELL_MODELS): scripts/cell_models.py
 	$(PYTHON) scripts/cell_models.py --out $@
 
 # scan shift through every chain, on the final netlist or the placed one
+# On the final netlist the same run also counts the pulses of every macro clock pin.
 FINAL_NETLIST ?= $(OUT)/final/$(DESIGN).v
 scan_check = $(PYTHON) scripts/scan_shift.py --netlist $(1) --bench tests/scan/scan_shift_tb.sv \
 	--models $(CELL_MODELS) $(MACRO_MODEL) --settings flow/settings.tcl \
-	--simulator "$(CHECK_GATE_SIM) scan_shift_tb" --work $(CHECKS_DIR)/$(2)
+	--simulator "$(CHECK_GATE_SIM) scan_shift_tb" --work $(CHECKS_DIR)/$(2) $(3)
 
 check-scan: $(CELL_MODELS)
-	$(call scan_check,$(FINAL_NETLIST),scan)
+	$(call scan_check,$(FINAL_NETLIST),scan,--macro-clocks)
 
 check-scan-place: $(CELL_MODELS)
 	$(call scan_check,$(PLACE_NETLIST),scan_place)
