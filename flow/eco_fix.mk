@@ -17,6 +17,7 @@ ECO_ROUTE_DIR := $(ECO_FIX_OUT)/route
 ECO_FINAL_DIR := $(ECO_FIX_OUT)/final
 ECO_TIMING_DIR := $(ECO_FIX_OUT)/timing
 ECO_CHANGED := $(ECO_EDIT_DIR)/changed_nets.txt
+ECO_EDIT_LOG := $(ECO_EDIT_DIR)/edit.log
 ECO_TECH_LEF = $(firstword $(shell sed -n 's/^set tech(lef) {\([^ }]*\).*/\1/p' $(TECH_TCL)))
 
 eco_fix_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(ECO_FIX_THREADS) SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK)
@@ -35,9 +36,9 @@ $(ECO_EDIT_STAMP): FORCE
 
 $(ECO_PATCHED_DEF) $(ECO_CHANGED) &: $(ECO_EDIT_STAMP)
 	rm -f $(ECO_CHANGED)
-	$(call eco_step,edit,$(ECO_EDIT_DIR)/edit.log,env $(call eco_fix_env,$(ECO_EDIT_DIR)) STAGE_INPUT=$(ECO_FIX_BASE_DB) \
+	$(call eco_step,edit,$(ECO_EDIT_LOG),env $(call eco_fix_env,$(ECO_EDIT_DIR)) STAGE_INPUT=$(ECO_FIX_BASE_DB) \
 		ECO_EDIT="$(ECO_FIX_EDIT)" $(call layout_cmd,flow/eco_fix.tcl))
-	@grep "^eco: \(net\|centre\|spare\|bypass\|swap\|changed\)" $(ECO_EDIT_DIR)/edit.log
+	@grep "^eco: \(net\|centre\|spare\|bypass\|swap\|changed\)" $(ECO_EDIT_LOG)
 
 # routing of the changed nets alone, every other net held as special wiring, and the splice
 ECO_ROUTE_STAMP := $(ECO_ROUTE_DIR)/inputs.sha

@@ -61,12 +61,13 @@ check-views: $(TECH_TCL)
 		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(HANDOFF_SIGNOFF)/report.json \
 		--signoff-parasitics $(HANDOFF_SIGNOFF)/parasitics --sta "$(STA)" --work $(CHECKS_DIR)/views
 
-# reach of the spare cell groups over every row site of the final layout
+# reach of the spare cells over every row site of the base and of the ECO's layout, where the
+# cells that the edit's log names are spent
 check-spares: $(TECH_TCL)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --tech $(TECH_TCL) \
 		--out $(CHECKS_DIR)/spares.txt
 	$(PYTHON) scripts/check_spares.py --def $(HANDOFF_DIR)/$(DESIGN).def --settings flow/settings.tcl --tech $(TECH_TCL) \
-		--out $(CHECKS_DIR)/spares_eco.txt
+		--eco-log $(ECO_EDIT_LOG) --out $(CHECKS_DIR)/spares_eco.txt
 
 # the testbench on the RTL at LANES = 2
 check-lanes2: $(CELL_MODELS)
