@@ -28,6 +28,32 @@ foreach name $changed {
     puts "eco finish: $name, $pins pins, [expr {[$net getWire] eq "NULL" ? "no wire" : "routed"}]"
 }
 
+# dont_touch marks of the spare cells, as read back from the database
+set spare_file [open [flow_file SPARE_REPORT]]
+set spare_text [read $spare_file]
+close $spare_file
+if {![regexp -line {^dont_touch_gates (\d+)$} $spare_text -> gates_expected]
+    || ![regexp -line {^dont_touch_tie_nets (\d+)$} $spare_text -> tie_nets_expected]} {
+    flow_fail "[flow_file SPARE_REPORT] gives no dont_touch counts"
+}
+set gates_marked 0
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_} [$inst getName]] && [$inst isDoNotTouch]} {
+        incr gates_marked
+    }
+}
+set tie_nets_marked 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        incr tie_nets_marked
+    }
+}
+puts "eco finish: $gates_marked spare gates and $tie_nets_marked nets dont_touch"
+if {$gates_marked != $gates_expected || $tie_nets_marked != $tie_nets_expected} {
+    flow_fail "$gates_marked spare gates and $tie_nets_marked nets dont_touch in the database,\
+        where the final stage marked $gates_expected and $tie_nets_expected"
+}
+
 # final checks
 if {[catch {check_placement -verbose} message]} {
     flow_fail "placement: $message"

@@ -56,20 +56,25 @@ $(ECO_FINAL_DEF): $(ECO_ROUTE_STAMP)
 	$(call eco_step,splice,$(ECO_ROUTE_DIR)/splice.log,$(PYTHON) scripts/eco_route.py splice --def $(ECO_PATCHED_DEF) \
 		--held $(ECO_ROUTE_DIR)/held.def --routed $(ECO_ROUTE_DIR)/routed.def --changed $(ECO_CHANGED) --out $@)
 
-# final database, checks, netlist and parasitics, read from the spliced DEF
+# final database, with the spare gates' dont_touch marks set again, checks, netlist and
+# parasitics, read from the spliced DEF
 ECO_FINAL_STAMP := $(ECO_FINAL_DIR)/inputs.sha
 ECO_FINAL_DB := $(ECO_FINAL_DIR)/$(DESIGN).odb
+ECO_SPARE_REPORT := $(ECO_FINAL_DIR)/reports/eco_spares.txt
 
 $(ECO_FINAL_STAMP): $(ECO_FINAL_DEF) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/eco_final.tcl flow/eco_finish.tcl \
-		$(LAYOUT_CHECK_HOOK) scripts/eco_route.py $(FUNC_SDC) $(ECO_FINAL_DEF) $(ECO_CHANGED) $(ECO_FIX_BASE_DEF) \
-		--word "$(LAYOUT_VERSION)"
+		$(LAYOUT_CHECK_HOOK) scripts/eco_route.py $(FUNC_SDC) $(ECO_FINAL_DEF) $(ECO_CHANGED) $(ECO_EDIT_LOG) \
+		$(ECO_FIX_BASE_DEF) --word "$(LAYOUT_VERSION)"
 
 $(ECO_FINAL_DB) $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).spef &: $(ECO_FINAL_STAMP)
 	$(call eco_step,final,$(ECO_FINAL_DIR)/final.log,env FLOW_DIR=$(FLOW_DIR) THREADS=$(ECO_FIX_THREADS) \
-		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_DB=$(ECO_FINAL_DB) $(call layout_cmd,flow/eco_final.tcl))
+		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_DB=$(ECO_FINAL_DB) REPORT_DIR=$(ECO_FINAL_DIR)/reports \
+		ECO_EDIT_LOG=$(ECO_EDIT_LOG) $(call layout_cmd,flow/eco_final.tcl))
+	@grep "^eco final:" $(ECO_FINAL_DIR)/final.log
 	$(call eco_step,finish,$(ECO_FINAL_DIR)/finish.log,env $(call eco_fix_env,$(ECO_FINAL_DIR)) STAGE_INPUT=$(ECO_FINAL_DB) \
-		ECO_CHANGED=$(ECO_CHANGED) CHECK_HOOK=$(LAYOUT_CHECK_HOOK) $(call layout_cmd,flow/eco_finish.tcl))
+		ECO_CHANGED=$(ECO_CHANGED) SPARE_REPORT=$(ECO_SPARE_REPORT) CHECK_HOOK=$(LAYOUT_CHECK_HOOK) \
+		$(call layout_cmd,flow/eco_finish.tcl))
 	$(call eco_step,compare,$(ECO_FINAL_DIR)/compare.log,$(PYTHON) scripts/eco_route.py compare \
 		--start $(ECO_FIX_BASE_DEF) --final $(ECO_FINAL_DEF) --changed $(ECO_CHANGED) \
 		--report $(ECO_FINAL_DIR)/reports/compare.txt)
