@@ -113,8 +113,12 @@ leaf of the register tree. The stage writes ``place/reports/place_spares.txt`` w
 cells, pin-channel groups and the farthest sampled site.
 
 ``make check-spares`` measures the reach again over every row site of the final DEF of the base
-and of the ECO's layout, and fails above ``spare_reach`` (20 um). A group counts only when all of
-its cells are present. With group 30 taken out of a placed layout the check failed at 34.56 um.
+and of the ECO's layout. A cell counts only while it is free: its inputs on the group's tie net,
+the flop's clock on a clock net and its outputs driving nothing. On the base every site must have
+a whole free group within ``spare_reach`` (20 um). On the ECO's layout the cells in use must be
+exactly those whose pins the edit's log shows moved, on the nets that it names. Each cell type
+with no cell spent must then have a free cell within 20 um of every site, and a spent type's reach
+is only reported. With group 30 taken out of a placed layout the check failed at 34.56 um.
 
 Estimates against sign-off
 ==========================
@@ -189,10 +193,14 @@ other stages have:
    antennas and design rules.
 4. ``scripts/eco_route.py splice`` puts the changed nets' new wiring into the patched DEF, whose
    other nets keep their text byte for byte.
-5. A session reads the spliced DEF and writes the final database. The finish session checks the
-   placement, the power grid, the design rules, antennas, opens and the spacing of non-default
-   rules on the whole layout, and writes the netlist and parasitics. ``scripts/eco_route.py
-   compare`` then requires that only the changed nets' text differs from the start DEF.
+5. A session reads the spliced DEF and writes the final database. A DEF carries no
+   ``dont_touch``, so this session marks each group's tie net and every spare gate still free
+   again, and stops unless the marks number the spare gates less those that the edit took
+   (``reports/eco_spares.txt``). The finish session counts the marks in the database again,
+   checks the placement, the power grid, the design rules, antennas, opens and the spacing of
+   non-default rules on the whole layout, and writes the netlist and parasitics.
+   ``scripts/eco_route.py compare`` then requires that only the changed nets' text differs from
+   the start DEF.
 
 The target also times the start and the result, one session for each mode and corner with FF
 first, and fails on any setup, hold, slew, capacitance or fanout violation of the result

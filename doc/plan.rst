@@ -361,7 +361,9 @@ still lie over 19 um from a group. Each goes to the nearest free place on two ro
 taps and of the pin-channel rows beside the macro clock pins, where the register-file clock
 gates go. The groups are placed as fixed cells before the routability-driven placement, so that
 placement sees them. ``make check-spares`` measures the reach over every row site of the final
-layout and fails above 20 um.
+layout and fails above 20 um. It counts a cell only while it is free, with the connections that
+placement gave it. After a fix, every cell type with no cell spent must still have a free cell
+within 20 um of every row site, and the reach of a spent type is reported.
 
 The gates are ``dont_touch``, with their inputs on the group's tie cell (net
 ``spare_<group>_low``) and their outputs open. The spare flop's D is tied too, but its clock is
