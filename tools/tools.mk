@@ -23,6 +23,9 @@ LAYOUT_ECO_HOOK := tools/eco_repair.tcl
 # timer setting of laypnr's own, sourced by every layout stage
 LAYOUT_TIMER_HOOK := tools/layout_timer.tcl
 
+# estimates of laypnr's own from the extraction rules, sourced by the clock and routing stages
+LAYOUT_ESTIMATE_HOOK := tools/estimate_rules.tcl
+
 # equivalence of a netlist against the RTL, run in the real folder $(1)
 EQUIV_REF_FLAGS = --top rop -G LANES=$(LANES) --remove-port scan_out
 # (folder, netlist, stages of synthesis, tech.tcl)
