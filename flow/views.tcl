@@ -26,8 +26,8 @@ foreach corner $corners {
 }
 source $tech(layer_rc)
 
-# The timing model is written from the constraints without their driving cells, which it would
-# otherwise count into every arc.
+# The constraints are read without their driving cells, which go back into the written SDC as they
+# stand. The model writer takes no driving cell in any case and drives each input with an ideal ramp.
 set sdc [flow_file SDC]
 set file [open $sdc]
 set lines {}
@@ -75,7 +75,91 @@ if {[llength $corners] > 1} {
 } else {
     # The timer counts an output load set after the parasitics wrongly until they are read again.
     read_spef $spef
-    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $results/${design}_$corner.lib
+    set model $results/${design}_$corner.lib
+    write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design $model
+}
+
+# Slew index of the inputs' setup and hold tables
+# The model writer drives every input with an ideal ramp, and the timer adds the slew that the
+# port's wire gives a step to the ramp's slew in full. The sign-off drives the port with a cell,
+# and there the two add about as the root of the sum of their squares. In the view check of run
+# r23 the full sum made scan_in, whose wires are the longest of the inputs, 5.4 ps pessimistic in
+# setup and 4.6 ps optimistic in hold at SS. Each table is therefore moved to the pin slews that
+# give its first cell, by that root, the slew at which the table was taken.
+if {[llength $corners] == 1} {
+    set_input_transition 0 [all_inputs -no_clocks]
+    set wire_slews {}
+    foreach port [all_inputs -no_clocks] {
+        set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        # With several loads, setup takes the least step slew and hold the greatest, which
+        # moves each the least toward optimism.
+        foreach edge {rise fall} {
+            set late [lmap pin $loads {get_property $pin slew_max_$edge}]
+            set early [lmap pin $loads {get_property $pin slew_min_$edge}]
+            dict set wire_slews [get_full_name $port] setup $edge [tcl::mathfunc::min {*}$late]
+            dict set wire_slews [get_full_name $port] hold $edge [tcl::mathfunc::max {*}$early]
+        }
+    }
+
+    set file [open $model]
+    set model_lines [split [read -nonewline $file] \n]
+    close $file
+    set axes {}
+    set template ""
+    set pin ""
+    set check ""
+    set tables 0
+    set moved_pins {}
+    set written {}
+    foreach line $model_lines {
+        lappend written $line
+        set text [string trim $line]
+        if {[regexp {^lu_table_template\((\S+)\) \{$} $text -> template]} {
+            continue
+        }
+        if {$template ne ""} {
+            if {$text eq "\}"} {
+                set template ""
+            } elseif {[regexp {^variable_(\d) : constrained_pin_transition;$} $text -> axis]} {
+                dict set axes $template axis $axis
+            } elseif {[regexp {^index_(\d)\("([^"]*)"\);$} $text -> axis values]} {
+                dict set axes $template index_$axis [split $values ,]
+            }
+            continue
+        }
+        if {[regexp {^pin\("([^"]+)"\) \{$} $text -> pin] || $text eq "timing() \{"} {
+            set check ""
+            continue
+        }
+        regexp {^timing_type : (setup|hold)_(rising|falling);$} $text -> check
+        if {$check eq "" || ![dict exists $wire_slews $pin]
+            || ![regexp {^(rise|fall)_constraint\((\S+)\) \{$} $text -> edge name]} {
+            continue
+        }
+        if {![dict exists $axes $name axis]} {
+            flow_fail "model table $name of input $pin has no constrained pin slew"
+        }
+        set axis [dict get $axes $name axis]
+        set step [dict get $wire_slews $pin $check $edge]
+        set index {}
+        foreach slew [dict get $axes $name index_$axis] {
+            lappend index [format %.3f [expr {sqrt(($slew + $step) ** 2 - $step ** 2)}]]
+        }
+        regexp {^\s*} $line indent
+        lappend written "$indent  index_$axis\(\"[join $index ,]\"\);"
+        incr tables
+        dict set moved_pins $pin 1
+    }
+    if {$tables == 0} {
+        flow_fail "no input table of $model was moved for its wire"
+    }
+    set file [open $model w]
+    puts $file [join $written \n]
+    close $file
+    puts "model: $tables setup and hold tables of [dict size $moved_pins] inputs moved for their wires"
 }
 
 # The netlist leaves out the fillers of every threshold flavour, as the final one does. The set-up
