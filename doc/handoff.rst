@@ -23,8 +23,14 @@ below), whose base layers, pins, outline and clock tree are those of the base la
 All views are written from that layout's final database by ``make views``, one layout
 session for each corner in the functional mode (``func``) and one at SS in the scan shift mode
 (``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
-without their ``set_driving_cell`` lines, which the timing model would otherwise count into
-every arc. The timing models take the inputs of a gate one at a time, as the sign-off's timer
+without their ``set_driving_cell`` lines, which go back into the written SDC. The layout tool
+writes the timing model with an ideal ramp at each input, and its timer adds the slew that the
+port's wire gives a step to the ramp's slew in full, where a port driven by a cell, as the
+sign-off times it, gets about the root of the sum of their squares. The views stage therefore
+moves the slew index of each input's setup and hold tables so that the first cell sees the slew
+of that root. Without this, ``scan_in``, whose wires are the longest of the inputs, read 5.4 ps
+less setup slack and 4.6 ps more hold slack than the flat block at SS in the view check of run
+r23. The timing models take the inputs of a gate one at a time, as the sign-off's timer
 and every layout stage do. The layout tool's timer by default treats inputs on the same net as
 switching together, and in run r17 that made the SS model's ``quad_ready`` hold 6.2 ps shorter
 than the flat block (a gate with two inputs on one net). It takes the clocks as propagated through the built tree, extracts the parasitics
