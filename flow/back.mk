@@ -10,14 +10,15 @@ VIEWS_DIR := $(OUT)/views
 SHIFT_SDC := constraints/shift.sdc
 BACK_THREADS := 8
 
-back_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(BACK_THREADS) SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK)
+back_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(BACK_THREADS) SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK) \
+	ESTIMATE_HOOK=$(LAYOUT_ESTIMATE_HOOK)
 
 # clock tree and repair
 CTS_STAMP := $(CTS_DIR)/inputs.sha
 CTS_DB := $(CTS_DIR)/cts.odb
 
 $(CTS_STAMP): $(PLACE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB) --word "$(LAYOUT_VERSION)"
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(LAYOUT_ESTIMATE_HOOK) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB) --word "$(LAYOUT_VERSION)"
 
 $(CTS_DB): $(CTS_STAMP)
 	env $(call back_env,$(CTS_DIR)) STAGE_INPUT=$(PLACE_DB) $(call layout_cmd,flow/cts.tcl) \
@@ -31,7 +32,7 @@ ROUTE_STAMP := $(ROUTE_DIR)/inputs.sha
 ROUTE_DB := $(ROUTE_DIR)/route.odb
 
 $(ROUTE_STAMP): $(CTS_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(dir $(TECH_TCL))set_layer_rc_routed.tcl flow/route.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(dir $(TECH_TCL))set_layer_rc_routed.tcl $(LAYOUT_ESTIMATE_HOOK) flow/route.tcl \
 		$(FUNC_SDC) $(CTS_DB) --word "$(LAYOUT_VERSION)"
 
 $(ROUTE_DB): $(ROUTE_STAMP)

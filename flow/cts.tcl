@@ -74,7 +74,7 @@ foreach iterm $gate_iterms {
 # The skew bound keeps the port registers within 30 ps of the mean arrival. Without it the tree
 # builder spends skew on slack.
 clock_tree_synthesis -root_buf $tech(clock_root_buffer) -buf_list $tech(clock_buffers) -max_skew 30 \
-    -sink_clustering_max_diameter $clock_leaf_diameter
+    -sink_clustering_size $clock_leaf_sinks -distance_between_buffers $clock_buffer_distance
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -311,24 +311,30 @@ foreach inst [$block getInsts] {
     }
 }
 
-# port registers
-set quiet_ports [get_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}]
-set port_inputs [lmap port [all_inputs] {expr {$port in $quiet_ports ? [continue] : $port}}]
-set port_cells [dict create]
-foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
-    dict set port_cells [get_full_name $cell] 1
-}
-set port_clock_pins [dict create]
-foreach clock {clk ring_clk} {
-    dict set port_clock_pins $clock {}
-    foreach pin [all_registers -rise_clock $clock -clock_pins] {
-        set cell [$pin instance]
-        if {[dict exists $port_cells [get_full_name $cell]] && ![get_property $cell is_macro]} {
-            dict lappend port_clock_pins $clock $pin
-        }
-    }
-}
+# trial global route
+# The placement estimate prices each clock net as a Steiner tree. The router carries the trunks
+# of the gated trees, which span a unit's registers, on M6 and M7 in long runs, and their
+# extracted wire delay came out up to 34 ps above the placement estimate, so that a tree which
+# passed there put its gated leaves 20 to 40 ps late after routing (runs r22 and r23). A global
+# route of the whole design, priced from the extraction rules, reads the arrivals within a few
+# ps of extraction. The port skew is judged on it, and hold is repaired on it once more.
+source [flow_file ESTIMATE_HOOK]
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion
+estimate_parasitics -global_routing
+check_port_skew cts $reports/clock_arrivals_cts.csv $reports/port_skew_cts.txt 25
+
+set cells_before_trial [llength [$block getInsts]]
+unset_dont_use $tech(hold_buffers)
+repair_timing -hold -hold_margin 6
+set_dont_use $tech(dont_use)
+detailed_placement
+check_placement
+set trial_hold_cells [expr {[llength [$block getInsts]] - $cells_before_trial}]
+
+# The layer values are put back for the tables and the report, which read placement estimates.
+source $tech(layer_rc)
+estimate_parasitics -placement
+write_clock_arrivals cts_placement $reports/clock_arrivals_cts_placement.csv
 
 # typical corner
 # The specification bounds the slew at the macro clock pins at TT. The typical scene joins once
@@ -342,14 +348,6 @@ foreach scene {ss ff} {
     foreach clock {clk ring_clk} {
         set insertion [mean_clock_arrival $clock $scene]
         puts $summary [format "insertion_%s_%s_ps %.1f" $clock $scene $insertion]
-        set gaps {}
-        foreach pin [dict get $port_clock_pins $clock] {
-            lappend gaps [expr {abs([clock_arrival $pin $scene $clock] - $insertion)}]
-        }
-        if {[llength $gaps]} {
-            puts $summary [format "port_register_skew_%s_%s_ps %.1f (%d registers)" $clock $scene \
-                [tcl::mathfunc::max {*}$gaps] [llength $gaps]]
-        }
     }
     set arrivals [macro_arrivals $scene]
     puts $summary [format "macro_arrival_%s_ps %.1f .. %.1f" $scene \
@@ -377,6 +375,8 @@ puts $summary [format "macro_pin_slew_tt_ps %.1f .. %.1f (%d pins)" \
 puts $summary "register_tree_delay_stages [llength $chain]"
 puts $summary "ring_clk_delay_stages $ring_stages"
 puts $summary "macro_hold_buffers [dict size $macro_hold_buffers]"
+puts $summary "hold_cells_on_trial_route $trial_hold_cells"
+puts $summary [exec cat $reports/port_skew_cts.txt]
 foreach scene {ss ff} {
     with_output_to_variable setup {report_checks -path_delay max -scenes $scene -format end -group_path_count 1}
     with_output_to_variable hold {report_checks -path_delay min -scenes $scene -format end -group_path_count 1}

@@ -14,8 +14,10 @@ foreach lib $tech(lib,FF) {
 }
 define_scene ss -liberty $tech(lib,SS)
 define_scene ff -liberty $tech(lib,FF)
-# Estimates on the global routes take the layer values with the correlation factors.
+# Estimates on the global routes are priced from the extraction rules. The layer values with
+# the correlation factors stay loaded for the R/C table, which compares them with extraction.
 source $tech(layer_rc,routed)
+source [flow_file ESTIMATE_HOOK]
 
 set ::clock_tree_built 1
 read_constraints $tech(margin,grt)
@@ -88,6 +90,7 @@ check_overflow $congestion_report
 
 # timing on global routes
 estimate_parasitics -global_routing
+write_clock_arrivals grt $reports/clock_arrivals_grt.csv
 report_stage grt
 
 global_route -start_incremental
@@ -108,6 +111,7 @@ check_placement
 estimate_parasitics -global_routing
 report_stage grt_repaired
 write_rc_estimate $reports/rc_grt.csv $results/grt_estimate.spef
+source [flow_file ESTIMATE_HOOK]
 write_timing_table grt $reports/timing_grt.csv {estimate_parasitics -global_routing}
 
 # antennas
@@ -137,5 +141,12 @@ set antenna_count [check_antennas -report_file $reports/antenna_route.rpt]
 if {$antenna_count > 0} {
     flow_fail "$antenna_count antenna violations after detailed route"
 }
+
+# port skew on extraction
+# The clock stage holds the port registers within 25 ps of the mean arrival, which leaves 20 ps of
+# the specification's 45.45 ps for the change to routed wires. A tree that grows by more than half
+# of that in routing stops here, before the sign-off.
+extract_parasitics -for_timing -ext_model_file $tech(platform)/rcx_patterns.rules
+check_port_skew route $reports/clock_arrivals_route.csv $reports/port_skew_route.txt 40
 
 write_timing_table route $reports/timing_route.csv {extract_parasitics -for_timing -ext_model_file $tech(platform)/rcx_patterns.rules}

@@ -40,11 +40,15 @@ set top_signal_layer M7
 set supply_layers {M8 M9}
 
 # clock tree
-# A leaf buffer takes sinks within this span (um). With the tree builder's own spans, one leaf of
-# the B2 registers took 46 sinks over 23 x 22 um, 78 um of wire and 85 ps at SS after routing,
-# against 45 ps for its neighbours, and 180 port registers ended over 45 ps from the mean clock
-# arrival (run r21's base). At 15 um the worst lay 24 ps from it.
-set clock_leaf_diameter 15
+# A leaf buffer takes at most this many registers, within the tree builder's own span. Unbounded,
+# the builder fills a leaf up to 64 registers, and on the release 1.2 development base one leaf
+# of the B2 registers took 46 of them over 23 x 22 um, 85 ps at SS after routing against 45 ps
+# for its neighbours. Release 1.2 bounded every leaf to 15 um instead, at 1,597 clock buffers.
+set clock_leaf_sinks 32
+# Longest wire between two cells of the tree, in um. With leaves of 32 registers alone the trunk
+# of the B2 tree still spanned the four lanes, and its registers read 32.8 ps from the mean on the
+# clock stage's trial route. With 60 um between cells they read 24.8 ps.
+set clock_buffer_distance 60
 
 # taps
 set tap_distance 25

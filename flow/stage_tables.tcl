@@ -448,3 +448,108 @@ proc write_rc_estimate {file spef} {
     close $out
     puts [format "rc table: %s, estimate %.1f ohm and %.1f fF" [file tail $file] {*}$all]
 }
+
+# Clock arrivals and port skew
+# Port registers are counted as the sign-off's functional mode counts them: every register on a
+# path from an input other than the clocks, the resets and scan_mode, or to an output. scan_en
+# stays in, so that every scan flop counts. The mean is taken over every register of the clock.
+proc port_registers {clock} {
+    set quiet [get_ports {clk ring_clk rst_n ring_rst_n scan_mode}]
+    set inputs [lmap port [all_inputs] {expr {$port in $quiet ? [continue] : $port}}]
+    set cells [dict create]
+    foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+        dict set cells [get_full_name $cell] 1
+    }
+    set pins {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+        if {[dict exists $cells [get_full_name [$pin instance]]]} {
+            lappend pins [get_full_name $pin]
+        }
+    }
+    return $pins
+}
+
+# {scene {pin arrival}} of every register of the clock but the macros, in ps
+proc register_arrivals {clock} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    dict for {scene pins} [::clock_arrival::sinks $clock] {
+        dict for {pin time} $pins {
+            set name [get_full_name $pin]
+            set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+            if {$inst eq "NULL"} {
+                flow_fail "clock arrivals: no instance for $name"
+            }
+            if {[[$inst getMaster] isBlock]} continue
+            dict set found $scene $name $time
+        }
+    }
+    if {![dict size $found]} {
+        flow_fail "clock arrivals: no register of $clock has a propagated arrival"
+    }
+    return $found
+}
+
+# Writes every register's arrival at each scene, and returns {scene {skew pin count mean}} of the
+# port registers, the skew being the largest distance from the mean arrival.
+proc write_clock_arrivals {stage file {clock clk}} {
+    set arrivals [register_arrivals $clock]
+    set ports [port_registers $clock]
+    set out [open $file w]
+    puts $out "stage,scene,pin,arrival_ps,port"
+    set result [dict create]
+    dict for {scene pins} $arrivals {
+        set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / double([dict size $pins])}]
+        set worst -1.0
+        set worst_pin ""
+        set count 0
+        set is_port [dict create]
+        foreach pin $ports {
+            dict set is_port $pin 1
+        }
+        dict for {pin time} $pins {
+            set port [dict exists $is_port $pin]
+            puts $out [format "%s,%s,%s,%.3f,%d" $stage $scene [csv_field $pin] $time $port]
+            if {$port} {
+                incr count
+                if {abs($time - $mean) > $worst} {
+                    set worst [expr {abs($time - $mean)}]
+                    set worst_pin $pin
+                }
+            }
+        }
+        if {$count == 0} {
+            close $out
+            flow_fail "clock arrivals: no port register of $clock at $scene"
+        }
+        dict set result $scene [list $worst $worst_pin $count $mean]
+    }
+    close $out
+    return $result
+}
+
+# Port skew of clk at the slow and fast scenes against a limit, reported and held
+proc check_port_skew {stage file report limit} {
+    set result [write_clock_arrivals $stage $file]
+    set text {}
+    set over {}
+    foreach scene {ss ff} {
+        if {![dict exists $result $scene]} {
+            flow_fail "port skew: no scene $scene"
+        }
+        lassign [dict get $result $scene] skew pin count mean
+        lappend text [format "port_skew_clk_%s_ps %.1f at %s (%d port registers, mean arrival %.1f, limit %g)" \
+            $scene $skew $pin $count $mean $limit]
+        if {$skew > $limit} {
+            lappend over $scene
+        }
+    }
+    set out [open $report w]
+    puts $out [join $text \n]
+    close $out
+    puts [join $text \n]
+    if {[llength $over]} {
+        flow_fail "$stage: port skew of clk over $limit ps at [join $over {, }] (see $report)"
+    }
+}
