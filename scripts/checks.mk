@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares
+.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -42,6 +42,14 @@ RC_ESTIMATE := $(OUT)/route/reports/rc_grt.csv
 RC_EXTRACTED := $(OUT)/final/reports/rc_extracted.csv
 check-rc:
 	$(PYTHON) scripts/rc_correlation.py --estimate $(RC_ESTIMATE) --extracted $(RC_EXTRACTED)
+
+# clock arrivals of the clock stage and the global route against the routed layout's extraction
+check-clock-estimate:
+	$(PYTHON) scripts/clock_correlation.py --extracted $(OUT)/route/reports/clock_arrivals_route.csv \
+		--stage clock_placement=$(OUT)/cts/reports/clock_arrivals_cts_placement.csv \
+		--stage clock_trial_route=$(OUT)/cts/reports/clock_arrivals_cts.csv \
+		--stage global_route=$(OUT)/route/reports/clock_arrivals_grt.csv \
+		--limit global_route=10,20 --report $(CHECKS_DIR)/clock_correlation.txt
 
 # stage-by-stage WNS against sign-off, and endpoints cleared at global route that fail at sign-off
 STAGE_TABLES := $(OUT)/synth/timing_synth.csv $(OUT)/floorplan/reports/timing_floorplan.csv \
@@ -88,7 +96,7 @@ check-gating: $(CELL_MODELS) $(PATCHED_DESIGN)
 		--work $(CHECKS_DIR)/gating_eco)
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares
+CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
