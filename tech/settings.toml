@@ -85,18 +85,21 @@ max_tracks = 6
 clock_layer = "M5"
 signal_layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
 
-# Correlation of the global-route estimate with extraction. The router adds wire that the global
-# route cannot see: the pin access on M2 (about 17,000 um in the logic area), and over the macro
-# rows it moves vertical wire from M3 and M7 to M5. The extracted unit capacitance of M3 and M5 is
-# also above the fit, since those layers run fuller than the planned track use. These factors
-# raise the fit's values on those layers for the estimates on global routes, so that they are not
-# optimistic there; placement and the clock tree keep the plain fit. Each is
-# the mean of what two routed layouts of the same placement needed to match extraction: that of
-# run r10 b, and a trial route with a first set of factors. A factor below 1 would loosen the
-# kit's values and is refused. M6 and M7, and the resistance of M3, read high at global route
-# because it lifts wire to the low-resistance layers that the router keeps lower; they are left.
+# Correlation of the layer values on global routes with extraction. The router adds wire that the
+# global route cannot see: the pin access on M2 (about 17,000 um in the logic area), and over the
+# macro rows it moves vertical wire from M3 and M7 to M5. The extracted unit capacitance of M3 and
+# M5 is also above the fit, since those layers run fuller than the planned track use. These
+# factors raise the fit's values on those layers for the R/C table of the routing stage, which
+# holds the layer values on the global routes against extraction; the routing stage times its
+# global routes from the extraction rules, and placement and the clock tree keep the plain fit.
+# M3 and M5 are the mean of what two routed layouts of the same placement needed to match
+# extraction (run r10 b and a trial route). M2's capacitance was raised again from 1.28 after it
+# read 10.1% low on the release 1.2 layout (run r23), and is judged on the next clean run. A
+# factor below 1 would loosen the kit's values and is refused. M6 and M7, and the resistance of
+# M3, read high at global route because it lifts wire to the low-resistance layers that the
+# router keeps lower; they are left.
 [rc.correlation]
-M2 = { r = 1.25, c = 1.28 }
+M2 = { r = 1.25, c = 1.42 }
 M3 = { r = 1.0, c = 1.04 }
 M5 = { r = 1.09, c = 1.29 }
 
