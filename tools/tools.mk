@@ -26,6 +26,9 @@ LAYOUT_TIMER_HOOK := tools/layout_timer.tcl
 # estimates of laypnr's own from the extraction rules, sourced by the clock and routing stages
 LAYOUT_ESTIMATE_HOOK := tools/estimate_rules.tcl
 
+# hold repair option of laypnr's own, sourced by the routing stage
+LAYOUT_ROUTE_REPAIR_HOOK := tools/route_repair.tcl
+
 # equivalence of a netlist against the RTL, run in the real folder $(1)
 EQUIV_REF_FLAGS = --top rop -G LANES=$(LANES) --remove-port scan_out
 # (folder, netlist, stages of synthesis, tech.tcl)
