@@ -32,11 +32,12 @@ ROUTE_STAMP := $(ROUTE_DIR)/inputs.sha
 ROUTE_DB := $(ROUTE_DIR)/route.odb
 
 $(ROUTE_STAMP): $(CTS_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(dir $(TECH_TCL))set_layer_rc_routed.tcl $(LAYOUT_ESTIMATE_HOOK) flow/route.tcl \
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(dir $(TECH_TCL))set_layer_rc_routed.tcl $(LAYOUT_ESTIMATE_HOOK) $(LAYOUT_ROUTE_REPAIR_HOOK) flow/route.tcl \
 		$(FUNC_SDC) $(CTS_DB) --word "$(LAYOUT_VERSION)"
 
 $(ROUTE_DB): $(ROUTE_STAMP)
-	env $(call back_env,$(ROUTE_DIR)) STAGE_INPUT=$(CTS_DB) $(call layout_cmd,flow/route.tcl) \
+	env $(call back_env,$(ROUTE_DIR)) STAGE_INPUT=$(CTS_DB) REPAIR_HOOK=$(LAYOUT_ROUTE_REPAIR_HOOK) \
+		$(call layout_cmd,flow/route.tcl) \
 		> $(ROUTE_DIR)/route.log 2>&1 || { tail -20 $(ROUTE_DIR)/route.log; exit 1; }
 
 route: $(ROUTE_DB)

@@ -99,8 +99,10 @@ repair_timing -setup -setup_margin 0
 # The delay cells are freed for hold repair, as in the clock stage. With plain buffers alone the
 # netlist with the register-file gates took 3,613 of them here, and one gcell edge in the band
 # between the macro rows ended a track over capacity.
+set route_hold_options {}
+source [flow_file REPAIR_HOOK]
 unset_dont_use $tech(hold_buffers)
-repair_timing -hold -hold_margin 6
+repair_timing -hold -hold_margin 6 {*}$route_hold_options
 set_dont_use $tech(dont_use)
 detailed_placement
 file delete -force $congestion_report
