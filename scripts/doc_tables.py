@@ -532,38 +532,65 @@ def rc_table(build):
     return table, misses
 
 
+def read_port_skew(path, limit):
+    """Port skew of clk at SS and FF, as a stage's report gives it."""
+    skews = {}
+    for line in read_text(path).splitlines():
+        found = re.fullmatch(r"port_skew_clk_(ss|ff)_ps (-?[0-9.]+) at (\S+) \((\d+) port registers, "
+                             r"mean arrival (-?[0-9.]+), limit ([0-9.]+)\)", line.strip())
+        if not found:
+            fail(f"{path}: unparsed port skew line '{line}'")
+        scene, skew, pin, count, _, bound = found.groups()
+        if float(bound) != limit:
+            fail(f"{path}: limit {bound} ps, expected {limit:g} ps")
+        skews[scene] = (float(skew), pin, int(count))
+    if set(skews) != {"ss", "ff"}:
+        fail(f"{path} does not give the port skew at both SS and FF")
+    return skews
+
+
 def clock_tree_table(build):
-    """Insertion, port-register skew and macro branch of each clock, from the tree stage's summary."""
+    """Insertion, port skew and macro branch of each clock, from the tree stage's summary and the
+    port skew of the tree stage's trial route and of the route stage's extraction."""
     path = build / DESIGN / "cts" / "reports" / "cts.txt"
     values = {}
     for line in read_text(path).splitlines():
         if line.startswith("=="):
             break
+        if line.startswith("port_skew_"):
+            continue
         found = re.fullmatch(r"(\w+) (-?[0-9.]+)(?: \.\. (-?[0-9.]+))?(?: \((\d+) (?:registers|pins)\))?", line.strip())
         if not found:
             fail(f"{path}: unparsed summary line '{line}'")
         key, first, last, count = found.groups()
         values[key] = (float(first), float(last) if last else None, int(count) if count else None)
+    trial = read_port_skew(build / DESIGN / "cts" / "reports" / "port_skew_cts.txt", 25)
+    routed = read_port_skew(build / DESIGN / "route" / "reports" / "port_skew_route.txt", 40)
 
     def value(key):
         if key not in values:
             fail(f"{path} has no {key}")
         return values[key]
 
+    def skew(skews, scene):
+        figure, _, registers = skews[scene]
+        return f"{figure:.1f} ({registers:,} registers)"
+
     rows = []
     for clock in ("clk", "ring_clk"):
         for scene, corner in (("ss", "SS"), ("ff", "FF")):
             insertion = value(f"insertion_{clock}_{scene}_ps")[0]
-            skew, _, registers = value(f"port_register_skew_{clock}_{scene}_ps")
             if clock == "clk":
                 low, high, _ = value(f"macro_arrival_{scene}_ps")
                 branch = f"{low:.1f} to {high:.1f}"
                 lead = f"{value(f'macro_lead_{scene}_ps')[0]:.1f}"
+                skews = [skew(trial, scene), skew(routed, scene)]
             else:
                 branch = lead = ""
-            rows.append([literal(clock), corner, f"{insertion:.1f}", f"{skew:.1f} ({registers:,} registers)", branch, lead])
-    table = list_table(["Clock", "Corner", "Insertion (ps)", "Port-register skew (ps)", "Macro clock pins (ps)",
-                        "Macro lead (ps)"], rows)
+                skews = ["not measured", "not measured"]
+            rows.append([literal(clock), corner, f"{insertion:.1f}"] + skews + [branch, lead])
+    table = list_table(["Clock", "Corner", "Insertion (ps)", "Port skew, trial route (ps)",
+                        "Port skew, route extraction (ps)", "Macro clock pins (ps)", "Macro lead (ps)"], rows)
     stages = f"{value('register_tree_delay_stages')[0]:.0f}"
     ring_stages = f"{value('ring_clk_delay_stages')[0]:.0f}"
     low, high, pins = value("macro_pin_slew_tt_ps")
@@ -763,7 +790,8 @@ def main():
 
     rc += "\n" + (f"Outside {rc_correlation.LIMIT_PCT:g}% in this run: {', '.join(misses)}.\n" if misses
                   else f"Every layer is within {rc_correlation.LIMIT_PCT:g}% in this run.\n")
-    tree += (f"\nThe register tree has {register_stages} delay stages between the clock port and its root, and "
+    stage_words = "delay stage" if register_stages == "1" else "delay stages"
+    tree += (f"\nThe register tree has {register_stages} {stage_words} between the clock port and its root, and "
              f"``ring_clk`` has {ring_stages}. Each macro clock pin is driven by its own clock gate, and the slew there "
              f"is {macro_slew}.\n")
     run = (f".. |run| replace:: {args.run}\n"
