@@ -294,6 +294,80 @@ worked cases through it, and it carries the fix of each finding below.
      - Global-route overflow of the base; ``make check-spares``. Run r23: no overflow after the
        global route's extra rounds, 18.90 um.
 
+Review of release 1.3
+=====================
+
+Release 1.3 keeps the RTL and the ECO patch of release 1.2 and changes the clock tree, the
+clock estimates of the layout stages and the route stage's hold repair. Each finding below gives
+a case in which the plan of the change would have failed, the fix that the flow carries, and
+what covers it, with the figures of run r24, the release run on commit e292409.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The plan pulled the clock stage's estimate toward the global route's. In run r23 the
+       clock stage's mean insertion (276.5 ps at SS) lies within 7 ps of the sign-off's
+       (282.7 ps), and it is the global route that reads late. Matching the global route would
+       make the clock stage late too and repair hold that extraction does not show.
+     - serious
+     - Each stage's arrivals are compared register by register with the extraction of the same
+       routed layout, and the estimate that misses, the global route's, is corrected at its
+       cause: its routes are priced from the kit's extraction rules. The clock rule's width and
+       spacing and the longer gated leaf nets of the global route were checked first.
+     - ``make check-clock-estimate`` (mean and spread of each stage's difference at SS); the
+       route stage's hold cell count. Run r24: global route -0.1 ps mean and 10.1 ps spread, trial route
+       -0.3 and 9.4 ps, placement estimate +0.5 and 32.9 ps; 13 hold cells at the route stage against
+       2,783 in r23.
+   * - T2
+     - A clock-wire value measured on one layout and written into the set-up goes stale when the
+       tree changes. The correlation factors fitted on r11 drifted to 7 misses, and M2's
+       capacitance to -10.1% by r23.
+     - serious
+     - No value measured on a layout enters the set-up. The estimates come from the clock rule
+       and the committed layer fit, a refit is judged on the next clean run, and 3 misses is the
+       floor while factors below 1 are barred.
+     - The R/C row of the release run (``make check-rc``); the set-up table. Run r24: M2's
+       capacitance reads -1.2% with its factor at 1.42, against -10.1% in r23; 5 of 14 figures
+       miss, each reading high (``signoff/pending``, ``rc_correlation``).
+   * - T3
+     - A register at +30 ps from the mean at the clock stage may move 20 ps more in routing,
+       50 ps against the 45.45 ps allowed. The leaf of r22 reached 85 ps only after routing.
+     - serious
+     - The clock stage stops above 25 ps over the 9,810 port registers, on its trial route. The
+       route stage reports the same figure on the extraction of the detailed route and stops
+       above 40 ps.
+     - ``port_skew_cts.txt`` and ``port_skew_route.txt``, each shown failing once (the clock
+       stage with release 1.2's development clock settings at 49.7 ps, the route stage on r22's
+       routed layout at 45.0 ps); the sign-off's ``clocks`` check. Run r24: 24.8 and 23.7 ps at
+       the clock stage (SS, FF), 19.3 and 19.4 ps on extraction, 23.0 and 23.8 ps at sign-off.
+   * - T4
+     - Reach per cell type over free cells fails on the ECO layout by design, since the ECO
+       spends an AND2 (29.46 um to the nearest whole free group in r23).
+     - serious
+     - The base keeps the whole-group target. On the ECO layout every type without a spent cell
+       is held to 20 um, and a spent type's reach is reported.
+     - ``make check-spares`` on both layouts. Run r24: on the base a whole free group within 18.90 um of every row site; on the ECO layout every
+       type with no cell spent within 18.50 um, and the AND2, with ``spare_36_and2`` spent, at
+       28.43 um (reported).
+   * - T5
+     - A leaf span for the gated nets alone needs one tree call per gated net. The trees come
+       out unbalanced against each other (84 ps against 25 ps of skew on ASAP7), and a gated
+       net left off the list gets no tree.
+     - moderate
+     - That option was dropped. One tree call bounds every leaf to 32 sinks within the
+       builder's own span, with at most 60 um between two cells of the tree.
+     - The clock stage's report on the B2 registers behind ``u_back.u_gate_b2``, whose leaf
+       failed in release 1.2; the clock buffer count and the sign-off's port skew. Run r24: the
+       worst port register is ``u_back.g_lane[1].u_lane.b2_depth[22]`` at 24.8 ps; 615 clock
+       buffers; 23.0 and 23.8 ps at sign-off.
+
 Mutants
 =======
 

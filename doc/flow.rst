@@ -55,9 +55,11 @@ neighbouring layers, where each neighbour is present with the layer's planned tr
 resistance is the mean of the rules' resistance rows. The residuals say how far the patterns
 lie from the fitted value, as an rms weighted by how often each pattern occurs and as the worst
 single pattern, so the fit stands for routing at the planned density and not for any one wire.
-Placement and the clock tree use the plain fit. The estimates on global routes multiply it by
-the correlation factors, which are never below 1. The platform's own values are given beside
-the fit for comparison.
+Placement and the clock stage's placement estimate use the plain fit. From release 1.3 every
+global route, the clock stage's trial route and the route stage's, is timed from the kit's
+extraction rules instead (Clock tree, below). The correlation factors, which are never below 1,
+now serve only the route stage's R/C table. The platform's own values are given beside the fit
+for comparison.
 
 .. include:: generated/layer_rc_fit.rst
 
@@ -68,6 +70,15 @@ Each stage repairs and judges setup at the clock period less its margin, on top 
 uncertainty of the constraints.
 
 .. include:: generated/tech_margins.rst
+
+Hold is repaired to 6 ps over the hold uncertainty at the clock stage, once on the placement
+estimate and once more on its trial route, and at the route stage on the global route. Release
+1.3 changes none of these margins. The route stage's hold repair now pads only the endpoints
+under the margin, through the option in ``tools/route_repair.tcl``, as the ECO stage's repair has
+done since run r12. Without it, a development run of the release commit's flow inserted 1,373
+hold buffers at the route stage for 11 endpoints that missed the margin by 0.5 ps at most, and
+with it 13. In run r23 the route stage had inserted 2,783 hold buffers after 5,584 at the clock
+stage, and in run r24 it inserted 13 after 6,683 (``cts.log`` and ``route.log``).
 
 Spare cells and kept nets
 =========================
@@ -120,6 +131,195 @@ exactly those whose pins the edit's log shows moved, on the nets that it names. 
 with no cell spent must then have a free cell within 20 um of every site, and a spent type's reach
 is only reported. With group 30 taken out of a placed layout the check failed at 34.56 um.
 
+Clock tree
+==========
+
+The clock stage builds the register trees of ``clk`` and ``ring_clk`` in one call to the tree
+builder. A leaf buffer drives at most 32 registers (``clock_leaf_sinks``) within the builder's
+own span, and no wire between two cells of a tree is longer than 60 um
+(``clock_buffer_distance``). The macro branch ends at the 32 register-file clock gates as in
+release 1.1, and the stage reports its lead at the macro pins (``macro_lead_ff_ps``, at least
+50 ps).
+
+Leaf bound
+----------
+
+On the development base of release 1.2 (run r22's build, commit 1028a8c) the builder's own bound
+of 64 registers let the leaf ``clknet_leaf_6__012376_`` (BUFx16f) behind ``u_back.u_gate_b2``
+take 46 B2 registers over 23.4 x 22.4 um. Those registers arrived 39 ps later on the extraction
+of the routed layout than on the clock stage's placement estimate (``b2_depth[20]``: 285.5 ps
+on the estimate, 324.6 ps extracted, at SS). Most of it came from the gated tree's trunk net
+``clknet_0__012376_``, with 16 pins and 210.7 um of routed wire, 105.5 um of it on M6 and 99.7 um
+on M7. Its wire delay was 5.8 ps on the placement estimate and 44.4 ps on extraction, and the
+leaf buffer behind it saw a slower edge (39 ps of slew on the estimate, 51 ps extracted). Over
+the sign-off's 9,810 port registers of that layout the port skew was 8.9 ps on the placement
+estimate, 43.3 ps (SS) and 45.0 ps (FF) on the extraction of the routed layout, and 52.7 ps at
+sign-off. The clock stage could not see the fault.
+
+Release 1.2 bounded every leaf to a span of 15 um, at the cost of 1,597 clock buffers. Release
+1.3 bounds the sinks of a leaf for the whole tree call instead and limits the distance between
+tree cells. These development trials ran on the same placement with 4 threads and were judged on
+the clock stage's trial route (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf setting
+     - Port skew, SS / FF (ps)
+     - Clock buffers
+   * - leaves within 15 um (release 1.2)
+     - 21.2 / 19.0
+     - 1,597
+   * - at most 24 sinks
+     - 27.7 / 27.0
+     - 867
+   * - at most 32 sinks
+     - 32.8 / 32.4
+     - 612
+   * - at most 32 sinks, 60 um between cells
+     - 24.8 / 23.7
+     - 615
+   * - at most 24 sinks, 60 um between cells
+     - 45.7 / 45.4
+     - 889
+
+With leaves of 32 registers alone the trunk of the B2 tree still spanned the four lanes. The
+distance bound splits it.
+
+Port skew stops
+---------------
+
+After the tree and the first repairs, the clock stage routes the whole design globally, times the
+route from the extraction rules, and judges the port skew of ``clk`` at SS and FF. A port register
+is one on a path from an input other than ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n`` and
+``scan_mode`` (``scan_en`` included), or on a path to an output, which gives the sign-off's
+functional count of 9,810. The port skew is the largest distance of a port register's arrival
+from the mean arrival of all registers of the clock. Until release 1.2 the stage left out the
+registers that ``scan_en`` reaches and counted 3,065. The stage stops above 25 ps
+(``cts/reports/port_skew_cts.txt``, repeated in ``cts.txt``). It then repairs hold once more on
+the trial route, with the same 6 ps margin, and goes back to the layer values for its tables.
+
+The route stage writes every register's arrival on the extraction of the detailed route and
+stops above 40 ps (``route/reports/port_skew_route.txt``). The 25 ps of the clock stage leave
+20 ps of the specification's 45.45 ps for what routing changes, and the route stage catches a
+tree that moves by more than 15 ps of it before the sign-off does.
+
+Both stops were seen to fail. The clock stage with the clock settings of release 1.2's
+development base (the builder's own leaf bound and no distance), on the same placement with 8
+threads, stopped at 49.7 ps (SS) and 50.6 ps (FF) at
+``u_back.g_lane[1].u_lane.b2_product_low[43]``, the register that r22's sign-off named. The
+route stage on r22's routed layout stopped at 43.3 ps (SS) and 45.0 ps (FF).
+
+The port skew of run r24 at each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Limit (ps)
+     - SS (ps)
+     - FF (ps)
+     - Latest port register
+   * - clock stage, trial route
+     - 25
+     - 24.8
+     - 23.7
+     - ``u_back.g_lane[1].u_lane.b2_depth[22]`` at both corners
+   * - route stage, extraction
+     - 40
+     - 19.3
+     - 19.4
+     - ``u_back.g_lane[1].u_lane.b2_depth[22]`` (SS), ``u_back.g_lane[0].u_lane.b2_negative[0]`` (FF)
+   * - sign-off (``clocks``)
+     - 45.45
+     - 23.0
+     - 23.8
+     - ``u_back.g_lane[0].u_lane.b2_negative[0]`` at every corner
+
+The clock stage passed its stop by 0.2 ps at SS.
+
+Clock estimates
+---------------
+
+The reference for every clock estimate is the extraction of the routed layout, compared register
+by register over the 9,870 registers of ``clk`` (the macros left out) at SS. On the layout of
+release 1.2 (run r23) the clock stage's placement estimate was right on average and uneven, and
+the global route read late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, release 1.2 layout (r23)
+     - Mean (ps)
+     - Spread (ps)
+     - Least to largest (ps)
+   * - clock stage, placement
+     - -0.1
+     - 30.7
+     - -21.1 to +9.6
+   * - global route, layer values with the correlation factors
+     - +14.1
+     - 29.7
+     - +6.2 to +35.9
+   * - global route, layer values without the factors
+     - +9.1
+     -
+     -
+
+The spread is the largest difference less the smallest. The 31 ps by which the global route was
+once said to run late compared it with the sign-off's mean insertion. Against the same layout's
+extraction, register by register, it was 14.1 ps. On r22's layout the global route read +22.6 ps
+on average from the layer values, up to +59.7 ps, and +0.9 ps from the extraction rules, -3.0 to
++8.1 ps.
+
+Two causes were checked first:
+
+- The tree's non-default rule ``CTS_NDR_0`` has the layers' own widths and double spacing, and in
+  r23 it was on 63 of 1,796 clock nets. Estimates from the layer values have one R and one C per
+  layer, so they take neither the width nor the spacing of any rule.
+- The global route put the clock wire on M4 and M5 (12,753 and 7,915 um in r23), where the
+  detailed router carried the gated trees' trunks on M6 and M7 (6,027 and 5,544 um against
+  3,890 and 1,277 um in the global route). The leaf nets of 5 pins or more came out 35% longer in
+  the global route (38,243 um) than routed (28,287 um), since the global route wires gcell
+  centres. The clock wire was 41,330 um in the global route and 30,751 um routed.
+
+Both stages now price their global routes from the kit's extraction rules, with each route's
+width, spacing and neighbours, through the router's own setting in ``tools/estimate_rules.tcl``.
+No value measured on a layout enters the set-up. The layer fit stays the estimate of placement
+and of the clock stage's tables, the correlation factors serve the R/C table alone, and the
+factors' floor of 1, the stage margins and the hold uncertainty are unchanged.
+
+``make check-clock-estimate`` compares the clock stage's placement estimate, its trial route and
+the route stage's global route with the route stage's extraction, register by register at SS,
+and fails unless the global route's mean difference is within 10 ps and its spread within 20 ps
+(``build/checks/clock_correlation.txt``). It failed on r23's global-route arrivals from the layer
+values (+14.1 ps, 29.7 ps). In run r24:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, run r24
+     - Mean (ps)
+     - Spread (ps)
+     - Least to largest (ps)
+   * - clock stage, placement
+     - +0.5
+     - 32.9
+     - -23.6 to +9.3
+   * - clock stage, trial route
+     - -0.3
+     - 9.4
+     - -3.3 to +6.2
+   * - global route (held to 10 ps and 20 ps)
+     - -0.1
+     - 10.1
+     - -3.4 to +6.7
+
+The placement estimate still reads 363 registers more than 15 ps early, up to 23.6 ps, and every
+one of them is a B2 register behind the gated trunks (read from the run's arrival tables). The
+clock stage's tables come from that estimate, while its stop and its second hold repair are
+judged on the trial route.
+
 Estimates against sign-off
 ==========================
 
@@ -165,10 +365,13 @@ paths that sign-off would pass, at the cost of area and run time.
 Global-route R and C
 --------------------
 
-The route stage writes the global-route estimate of each layer's total resistance and
-capacitance, with the correlation factors applied. Finishing shares the extracted totals of each
-net over its layers by routed length. The target is 5% on M1 to M7. Where the estimate reads
-high, the global-route timing is pessimistic on that layer.
+The route stage writes each layer's total resistance and capacitance on the global route from
+the layer values with the correlation factors applied. Finishing shares the extracted totals of
+each net over its layers by routed length. The target is 5% on M1 to M7. Since release 1.3 the
+route stage times its global routes from the extraction rules, so the table measures the layer
+fit and its factors against extraction, not the timing of the global route. M2's capacitance
+factor was raised from 1.28 to 1.42 after it read 10.1% low in run r23. M6's R and C and M7's R
+read high and would need factors below 1, which the set-up refuses, so 3 misses is the floor.
 
 .. include:: generated/rc_correlation.rst
 
@@ -247,10 +450,10 @@ then counts places inside a non-default rule's spacing on the real shapes.
 Against sign-off
 ----------------
 
-In run r23 the stage took about 2.5 minutes on the base's final layout, 78 s of it in the 12
-timing sessions. The scratch layout held 63,195 nets, 1,780 of their shapes widened, and routed
-the 4 changed nets that carry wire in 37 um with 85 vias. The stage's timing of the result, with
-the router's extraction, and the sign-off of ``rop_eco`` compare as follows:
+In run r24 the stage took about 3.5 minutes on the base's final layout, 126 s of it in the 12
+timing sessions. The scratch layout held 60,610 nets, 711 of their shapes widened, and routed the
+4 changed nets that carry wire in 37 um with 77 vias. The stage's timing of the result, with the
+router's extraction, and the sign-off of ``rop_eco`` compare as follows:
 
 .. list-table::
    :header-rows: 1
@@ -259,18 +462,23 @@ the router's extraction, and the sign-off of ``rop_eco`` compare as follows:
      - ECO stage
      - Sign-off of ``rop_eco``
    * - Setup WNS, func at SS
-     - +29.9 ps
-     - +28.6 ps
+     - +27.7 ps
+     - +30.0 ps
    * - Setup WNS, shift at SS
-     - +3066.8 ps
-     - +3059.4 ps
+     - +3019.8 ps
+     - +3013.0 ps
    * - Hold WNS, func at FF
-     - +5.3 ps
-     - +4.4 ps
+     - +5.4 ps
+     - +3.8 ps
+   * - Hold WNS, shift at FF
+     - +0.2 ps
+     - +3.8 ps
    * - Hold WNS, func at SS
-     - +18.4 ps
-     - +17.7 ps
+     - +19.6 ps
+     - +18.3 ps
 
-In the functional mode the stage reads 1.3 ps more setup slack at SS and 0.9 ps more hold slack
-at FF than the sign-off, and in the shift mode 7.4 ps more setup slack. A fix that leaves less
-than that at the stage is decided by the sign-off alone.
+The stage read more slack than the sign-off in three places: 1.6 ps of hold at FF and 1.3 ps at
+SS in the functional mode, and 6.8 ps of setup at SS in the shift mode. It read less in two: 2.3
+ps of setup at SS in the functional mode, and 3.6 ps of hold at FF in the shift mode. The stage
+reports no endpoint name, so the shift-mode hold was not traced to its path. A fix that leaves less slack at the stage than
+the stage's optimistic readings is decided by the sign-off alone.

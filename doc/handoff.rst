@@ -20,25 +20,28 @@ Views
 
 From release 1.2 the views are those of the layout after the metal-only ECO (``rop_eco``,
 below), whose base layers, pins, outline and clock tree are those of the base layout (``rop``).
-All views are written from that layout's final database by ``make views``, one layout
-session for each corner in the functional mode (``func``) and one at SS in the scan shift mode
+All views are written from that layout's final database by ``make views``, one layout session
+for each corner in the functional mode (``func``) and one at SS in the scan shift mode
 (``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
-without their ``set_driving_cell`` lines, which go back into the written SDC. The layout tool
-writes the timing model with an ideal ramp at each input, and its timer adds the slew that the
-port's wire gives a step to the ramp's slew in full, where a port driven by a cell, as the
-sign-off times it, gets about the root of the sum of their squares. The views stage therefore
-moves the slew index of each input's setup and hold tables so that the first cell sees the slew
-of that root. Without this, ``scan_in``, whose wires are the longest of the inputs, read 5.4 ps
-less setup slack and 4.6 ps more hold slack than the flat block at SS in the view check of run
-r23. The timing models take the inputs of a gate one at a time, as the sign-off's timer
-and every layout stage do. The layout tool's timer by default treats inputs on the same net as
-switching together, and in run r17 that made the SS model's ``quad_ready`` hold 6.2 ps shorter
-than the flat block (a gate with two inputs on one net). It takes the clocks as propagated through the built tree, extracts the parasitics
-from the kit's extraction rules and writes the SPEF and the constraints. The
-functional sessions write the Liberty timing model of the block at their corner, and the SS
-session also writes the abstract LEF and the netlist without fillers and taps. The GDS is the
-ECO layout's final DEF streamed with the kit's cell layouts, and the register files stay empty
-cells in it, because the kit has no layout for them.
+without their ``set_driving_cell`` lines, which go back into the written SDC. It takes the clocks
+as propagated through the built tree, extracts the parasitics from the kit's extraction rules
+and writes the SPEF and the constraints. The functional sessions write the Liberty timing model
+of the block at their corner, and the SS session also writes the abstract LEF and the netlist
+without fillers and taps. The GDS is the ECO layout's final DEF streamed with the kit's cell
+layouts, and the register files stay empty cells in it, because the kit has no layout for them.
+
+The layout tool writes the timing model with an ideal ramp at each input, and its timer adds the
+slew that the port's wire gives a step to the ramp's slew in full. A port driven by a cell, as
+the sign-off times it, gets about the root of the sum of their squares. The views stage
+therefore moves the slew index of each input's setup and hold tables so that the first cell sees
+the slew of that root (2,608 tables on 651 inputs). Without this, ``scan_in``, whose wires are
+the longest of the inputs, read 5.4 ps less setup slack and 4.6 ps more hold slack than the flat
+block at SS in the view check of run r23. In run r24 the three models pass every port group,
+with ``scan_in``'s setup 1.4 ps (SS), 0.8 ps (TT) and 0.1 ps (FF) from the flat block. The timing models take the inputs
+of a gate one at a time, as the sign-off's timer and every layout stage do. The layout tool's
+timer by default treats inputs on the same net as switching together, and in run r17 that made
+the SS model's ``quad_ready`` hold 6.2 ps shorter than the flat block (a gate with two inputs on
+one net).
 
 .. include:: generated/views.rst
 
@@ -80,20 +83,26 @@ Each clock has one register tree from its pin. Each of the 32 clock pins of the 
 has a clock gate of its own in its macro pair's pin channel, which passes the clock only in the
 clocks in which that port is read or written. The gates hang on a branch of their own from the
 ``clk`` pin, so the macro pins are clocked ahead of the registers that drive them, which saves
-the hold buffers that their inputs would otherwise need. A leaf buffer of the register trees
-takes sinks within 15 um, since a wider leaf of the B2 registers put 180 port registers more
-than the 45.45 ps allowed from the mean arrival (*r23: release run 1.2*, Port skew). The
-specification asks for a lead of at least 50 ps at FF, measured at the macro pins below the
-gates (*pileus-ROP specification*, Clocks, resets and test). The table is the clock-tree stage's
-report, with wires estimated from the placement. The port-register skew is the largest distance
-of a port register's clock arrival from the mean, which the budgets count from. The stage counts
-the port registers without those that ``scan_en`` reaches, 3,065 of them, while the sign-off's
-functional mode counts 9,810.
+the hold buffers that their inputs would otherwise need. The specification asks for a lead of at
+least 50 ps at FF, measured at the macro pins below the gates (*pileus-ROP specification*,
+Clocks, resets and test).
+
+A leaf buffer of the register trees drives at most 32 registers, within the tree builder's own
+span, and no wire between two cells of a tree is longer than 60 um. In release 1.2's development
+base a leaf of 46 B2 registers behind a long gated trunk ended 180 port registers more than the
+45.45 ps allowed from the mean arrival, and the clock stage's placement estimate did not show it
+(*pileus-ROP flow bring-up*, Clock tree). The port skew, the largest distance of a port
+register's clock arrival from the mean, which the budgets count from, is therefore judged over
+the sign-off's 9,810 port registers of ``clk`` twice before the sign-off: on the clock stage's
+trial global route, priced from the extraction rules, with a stop above 25 ps, and on the
+extraction of the detailed route, with a stop above 40 ps. In the table the insertion and the
+macro branch are the clock stage's, with wires estimated from the placement, and the port skew
+is that of the two stops. Neither stage measures ``ring_clk``'s port registers.
 
 .. include:: generated/clock_tree.rst
 
 In the routed layout the sign-off measured these mean arrivals at the registers in the
-functional mode.
+functional mode, and a port skew of 23.0 ps at SS, 23.7 ps at TT and 23.8 ps at FF against the 45.45 ps allowed.
 
 .. include:: generated/clock_arrival.rst
 
@@ -132,16 +141,57 @@ group stands on two abutting rows, about 2.5 um wide, and holds these cells:
 The cells of group *n* are named ``spare_<n>_<kind>``, for example ``spare_12_and2`` or
 ``spare_12_nand2_1``. There are 60 groups (900 cells): one in the middle of each of
 the eight pin channels, and the rest on a 17 um lattice over the core and wherever a row site
-was still farther from a group. Every row site must have a whole group within 20 um, Manhattan
-to the group's farthest cell, and ``make check-spares`` measured 18.90 um on the hand-off
-layout of run |run|. The spare flop's clock is balanced with the other registers, so a fix that
-takes it changes no clock net and no sink of the tree. The spare flops are on no scan chain.
+was still farther from a group. The spare flop's clock is balanced with the other registers, so
+a fix that takes it changes no clock net and no sink of the tree. The spare flops are on no scan
+chain.
 
-Release 1.2 spent one cell, ``spare_36_and2``, which now drives ``pipe_ren``. Group 36 still
-counts as whole in ``make check-spares``, which reads which cells are present and not which are
-free. A fix finds a free gate by its connections (inputs on the tie net, output open), as the ECO
+A cell is free while it keeps the connections that placement gave it: its inputs on the group's
+tie net, the flop's clock on a clock net and its outputs driving nothing. On the base layout
+every row site must have a group of free cells within 20 um, Manhattan to the group's farthest
+cell. After a fix, the cells in use must be exactly those that the edit's log names, every cell
+type with no cell spent must still have a free cell within 20 um of every row site, and the
+reach of a spent type is reported. ``make check-spares`` measured these on the layouts of run
+|run|:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Figure
+     - Reach (um)
+     - Limit
+   * - base (``rop``)
+     - farthest row site from a whole free group
+     - 18.90, 0 of 1,132,986 row sites over
+     - 20 um
+   * - base (``rop``)
+     - farthest row site from a free cell, by type
+     - 17.66 to 18.50
+     - reported
+   * - ECO (``rop_eco``)
+     - farthest row site from a free cell, types with no cell spent
+     - 17.66 to 18.50, 0 sites over
+     - 20 um
+   * - ECO (``rop_eco``)
+     - farthest row site from a free AND2, the spent type
+     - 28.43, 12,736 sites over 20 um
+     - reported
+   * - ECO (``rop_eco``)
+     - farthest row site from a whole free group
+     - 29.46, 15,596 sites over 20 um
+     - reported
+
+Release 1.2's fix spent one cell, ``spare_36_and2``, which drives ``pipe_ren``, and release 1.3
+makes the same fix on its own base. A later fix finds a free gate by its connections, as the ECO
 stage does. The final database of the ECO layout is read back from its DEF, which carries no
-``dont_touch`` marks, so its spare gates are not marked.
+``dont_touch`` marks, so the ECO's final session sets them again on every spare gate still free
+and on each group's tie net, found through the tie cells and their connections, and stops unless
+the marks number the spare gates less those that the edit's log names. The spare flops stay
+unmarked, as placed. In run |run| it marked 839 of the 840 spare gates, tie cells included, and the 60 tie nets, with
+``spare_36_and2`` left unmarked, and the finish session read the same
+counts back from the written database. Other cells whose marks the DEF loses are not marked
+again: the 42 port buffers (``port_buffer_*``) and the 9 test-enable buffers of the macro gates
+(``macro_gate_test_*`` and ``macro_gate_test_root``).
 
 Later fixes
 -----------
@@ -219,16 +269,18 @@ under each pad where they cross the same net's M8 straps.
 .. include:: generated/power.rst
 
 The table is the base's sign-off. The ECO layout's sign-off in the same run gave the same IR
-drop, and the same power to within 0.001 mW.
+drop, and the same power to within 0.0001 mW.
 
 Sign-off
 ========
 
 Run |run| signs off both layouts. The tables of this section are the base's (``rop``), which the
-table generator reads. The ECO layout that the views come from was signed off as ``rop_eco`` on
-the patched RTL and ended in SIGNOFF PASS with 29 checks, the ``frozen`` check and the ECO's
-goals among them, and in SIGNOFF PASS with 30 checks with ``--release``. Its worst setup and
-hold slack lie within 0.4 ps of the base's at every mode and corner (*r23: release run 1.2*).
+table generator reads. The ECO layout that the views come from was signed off as
+``rop_eco`` on the patched RTL and ended in SIGNOFF PASS with 29 checks, the ``frozen`` check and
+the ECO's goals among them, and in SIGNOFF PASS with 30 checks with ``--release``. Its worst setup and
+hold slack equal the base's at every mode and corner but FF setup, where the registers' setup
+reads 0.7 to 0.8 ps more in both modes, and the output ports' setup 0.8 ps less in the functional
+mode and 0.8 ps more in the shift mode (*r24: release run 1.3*).
 
 .. include:: generated/signoff.rst
 
@@ -249,8 +301,11 @@ The worst setup slack of each stage, without its margin, against sign-off's:
 
 .. include:: generated/stage_wns.rst
 
-The global-route estimate of each layer's resistance and capacitance against extraction of the
-routed layout, with a target of 5%:
+Each layer's resistance and capacitance on the global route from the layer values with the
+correlation factors, against extraction of the routed layout, with a target of 5%. The global
+routes themselves are timed from the extraction rules since release 1.3, and their clock
+arrivals lie within 0.1 ps of extraction on average in run |run| (*pileus-ROP flow bring-up*,
+Clock tree):
 
 .. include:: generated/rc_correlation.rst
 
@@ -261,10 +316,12 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 .. include:: generated/pending.rst
 
-Two items were listed after the run, from its figures: the block power of 104.05 mW on the
-workload at TT against release 1.2's target of 103.9 mW, and the view check's ``scan_in`` miss
-described below. ``signoff/pending`` holds them with their reasons, and the R/C row there carries
-the figures of run |run|.
+The list above is that of commit e292409, as the run read it. The commit that records run r24
+brought it up to date: the rows ``block_power_1_2``, ``gating_first_clock_reads`` and
+``views_model`` are closed by r24 (103.16 mW; the 91 first-clock reads held run by run by ``make
+check-gating``; 0 of 52 port groups off), ``rc_correlation`` takes r24's 5 misses, and
+``views_sdc`` (2 of 24 SDC slack items of the view check 2.3 ps off the sign-off at SS) and
+``project_checks_1_3`` are new. ``signoff/pending`` holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 
@@ -283,25 +340,25 @@ These are known as well:
   routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
-  first is met only when the R/C table above shows no miss. The estimate reads high on M6 and M7,
-  where the global router lifts wire that the detailed router keeps on M2, M4 and M5, and the
-  correlation factors were fitted to two routes of the r11 placement. On the placement of run
-  r23 they miss 4 of 14 figures (M2 C -10.1%, M6 R +20.5%, M6 C +20.5%, M7 R +15.7%), so this
-  target is not met.
+  first is met only when the R/C table above shows no miss. In run r24 it misses 5 of 14 figures, all reading high, and a factor below 1 is barred, so
+  3 misses is the floor.
 - The check of these views against the final database of the ECO layout (``make check-views``)
-  fails in run r23 on one port group of two models. It compares every port group of each
-  corner's model against the flat block within 5 ps, and each mode's SDC against the sign-off's
-  WNS within 2 ps. The ``scan_in`` setup of the SS model is 5.4 ps below the flat block's
-  (280.7 against 286.1 ps), and of the TT model 5.0 ps below (356.8 against 361.9 ps), so the
-  models are pessimistic there. Every other group lies within 5 ps, and the SDCs within 0.7 ps
-  (*r23: release run 1.2*, Project checks).
+  compares every port group of each corner's model against the flat block within 5 ps, and each
+  mode's SDC against the sign-off's WNS within 2 ps. In run r24 the models pass every port group, and 2 of the 24 SDC slack
+  items miss by 0.3 ps (``signoff/pending``, ``views_sdc``).
 
+  - The check compares the worst port of each group only. On the views rebuilt from r23's ECO
+    layout, ``scan_in[0]`` was 6.7 ps off while the group showed 5.4 ps.
+  - With the slew index moved, the models read slightly optimistic in setup, +1.7 ps per port at
+    SS on those views. The view writer's new failure paths were not seen to fail.
   - The model cannot hold the reset pins' bound, because that bound ignores clock latency. They
-    are compared as the least slack plus clock arrival over the registers they reach, and land
-    within 3.7 ps.
+    are compared as the least slack plus clock arrival over the registers they reach.
   - The shift-mode SDC is timed with the clock-gate copies that the integration rules describe.
   - The check compares obstructions by layer extent only, and the SPEF by net capacitance only.
 
+- The ECO's final database has its free spare gates and tie nets marked ``dont_touch`` again,
+  but the 42 port buffers and the 9 test-enable buffers of the macro gates lose their marks with
+  the DEF and are not marked again.
 - The README's list of known weaknesses holds the rest.
 
 Rebuilding the views

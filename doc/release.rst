@@ -1,21 +1,191 @@
 =======================
-pileus-ROP release 1.2
+pileus-ROP release 1.3
 =======================
+
+Release 1.3 keeps the RTL and the metal-only fix of release 1.2 and rebuilds the layout with a
+smaller clock tree whose port skew is judged before the sign-off, clock estimates that agree with
+the extraction of the routed layout, and far fewer hold cells at the route stage. It also makes
+the hand-off whole: the timing models' input slews, the spare cells' reach and marks after a fix,
+and the scan check of the register-file clocks. It was signed off in run r24: ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone of commit e292409 into an empty build folder,
+followed by ``signoff run --release`` for ``signoff/rop.toml`` and for ``signoff/rop_eco.toml``
+on the same build. Releases are named here by their commits: 1.3 is e292409, 1.2 is 8942081,
+1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+
+As in release 1.2, ``rop`` is the base layout and ``rop_eco`` is that layout after the metal-only
+ECO on the RTL with the patches of ``eco/``, from which the hand-off views come. The RTL, the
+patches, the testbench, the constraints and the sign-off configurations are those of commit
+8942081.
+
+Verdict
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rop``
+     - ``rop_eco``
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks passed
+     - SIGNOFF PASS, 29 checks passed
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF PASS, 30 checks passed
+
+The project's own checks (``make checks``) ran once in the same target. Nine pass: scan shift
+with the 32 register-file clock pins, the four-state reset check, the SLVT share, stage WNS, the
+two-lane bench, the register-file clock gating on both RTLs, the spare reach on both layouts and
+the clock estimate. The R/C correlation fails with 5 misses, and the hand-off view check fails on
+2 of its 24 SDC slack items, as listed below, so the ``make signoff`` target exits with an error
+after both sign-offs passed.
+
+Changes since release 1.2
+=========================
+
+- A leaf buffer of the register trees drives at most 32 registers within the tree builder's own
+  span, and no wire between two cells of a tree is longer than 60 um, in one call to the builder.
+  This replaces the 15 um leaves of release 1.2. The trees have 615 buffers against 1,597.
+- The clock stage routes the whole design globally after the tree, judges the port skew of
+  ``clk`` over the sign-off's 9,810 port registers at SS and FF and stops above 25 ps, and then
+  repairs hold once more on that route. The route stage judges the same figure on the extraction
+  of the detailed route and stops above 40 ps (*pileus-ROP flow bring-up*, Clock tree).
+- Both stages time their global routes from the kit's extraction rules, a setting of the
+  router's own. The correlation factors now serve only the route stage's R/C table, and M2's
+  capacitance factor is 1.42 in place of 1.28.
+- ``make check-clock-estimate`` compares the clock arrivals of the clock stage and of the global
+  route with the route stage's extraction, register by register, and holds the global route to a
+  mean within 10 ps and a spread within 20 ps.
+- The route stage's hold repair pads only the endpoints under its 6 ps margin. The margins and
+  the hold uncertainty are unchanged.
+- The views stage moves the slew index of each input's setup and hold tables in the timing
+  models to the slew that the sign-off gives the port's wire.
+- ``make check-spares`` counts only free spare cells. The base keeps the whole-group rule, and on
+  the ECO layout every cell type with no cell spent is held to 20 um. The ECO's final session sets
+  the spare gates' ``dont_touch`` marks again, and the finish session counts them in the written
+  database.
+- ``make check-scan`` also counts the pulses of the 32 register-file clock pins during the shift
+  and requires exactly one rising edge per shift clock on each.
+- The locked testbench is unchanged, and the lock check passes in both configurations.
+
+Main figures
+============
+
+Figures of run r24 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 (r23)
+     - 1.3 (r24)
+   * - Power on the workload at TT (target at most 103.9 mW)
+     - 104.05 mW
+     - 103.16 mW
+   * - of it in the register files (at most 90 mW); in the clock network (target at most 5.9 mW)
+     - 71.1 mW; 6.47 mW
+     - 71.1 mW; 5.68 mW
+   * - Clock buffers (target at most 800)
+     - 1,597
+     - 615
+   * - Setup WNS, func at SS (target at least +25 ps) / shift at SS
+     - +28.6 ps / +3.06 ns
+     - +30.0 ps / +3.01 ns
+   * - Hold WNS, worst (FF)
+     - +4.4 ps
+     - +3.8 ps
+   * - Port skew of ``clk`` at sign-off, worst corner (at most 45.45 ps)
+     - 24.2 ps
+     - 23.8 ps
+   * - Port skew of ``clk`` at the clock stage / on the route's extraction, SS and FF (at most 25 / 40 ps)
+     - not measured / not measured
+     - 24.8 and 23.7 ps / 19.3 and 19.4 ps
+   * - Global-route clock arrivals against extraction at SS, mean and spread (within 10 and 20 ps)
+     - +14.1 ps, 29.7 ps
+     - -0.1 ps, 10.1 ps
+   * - Hold cells added at the route stage (at most 500)
+     - 2,783
+     - 13
+   * - Sustained quad rate, two layers / one layer per tile
+     - 99.76% / 95.48% of peak
+     - 99.76% / 95.48% of peak
+   * - Static IR drop, worst rail
+     - 1.16% (8.1 mV)
+     - 1.15% (8.1 mV)
+   * - Cells after synthesis; cells placed, SLVT share
+     - 47,562; 59,215, 10.8%
+     - 47,562; 56,624, 11.5%
+   * - Farthest row site from a whole free spare group, base (at most 20 um)
+     - 18.90 um
+     - 18.90 um
+   * - ECO: cells added, removed, moved or resized; nets rerouted
+     - 0, 0, 0, 0; 4
+     - 0, 0, 0, 0; 4
+   * - Idle pipeline reads over the 12 bench runs; first-clock reads that serve a quad
+     - 0; 91
+     - 0; 91, each run equal to release 1.1's
+   * - View check: port groups off; SDC slack items off
+     - 1 of 52; 0 of 24
+     - 0 of 52; 2 of 24
+   * - Global-route R/C figures outside 5% (target at most 3 of 14)
+     - 4 of 14
+     - 5 of 14
+   * - Coverage, lines and branches; mutants
+     - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
+     - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
+
+The tables in the hand-off notes and the flow bring-up record come from run r24, the sign-off
+tables from the base's report.
+
+Missed targets and open items
+=============================
+
+- Project checks: ``check-rc`` and ``check-views`` fail, where release 1.3 allows only
+  ``check-rc`` with at most 3 misses (``project_checks_1_3``).
+- Global-route R and C against extraction: 5 of 14 figures outside 5% on the base (M3 R +7.5%,
+  M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%), each reading high, so no factor of at
+  least 1 closes it. M2's capacitance, refitted from 1.28 to 1.42, reads -1.2% against -10.1% in
+  r23 (``rc_correlation``).
+- The view check's SDC items: the functional SDC's output setup at SS reads 156.44 ps against
+  the sign-off's 154.12 ps, and the shift SDC's setup at SS 3010.65 ps against 3012.97 ps, 2 ps
+  allowed. Both are port budgets, and the reference pin that the hand-off SDC names for every
+  corner arrives 2.3 ps later at SS than the pin that the sign-off's session takes. A timing
+  session with the block's own constraints and the sign-off's parasitics already reads 1.8 ps off
+  the sign-off there (``views_sdc``).
+
+Release 1.2's rows ``block_power_1_2``, ``views_model`` and ``gating_first_clock_reads`` are
+closed by this run.
+
+The README lists the known weaknesses beside them.
+
+Not run
+=======
+
+- ``make model`` on this commit. The protocol models have not changed since they last ran
+  without error.
+- An IR sweep over bump landing phases on the routed layout. The sign-off measures the centred
+  landing only.
+- No second fix was made on the ECO layout, so the restored ``dont_touch`` marks have not yet
+  served a fix.
+- ``make check-scan`` on the ECO's netlist.
+
+Release 1.2
+===========
 
 Release 1.2 adds groups of spare cells to the layout and makes its first functional fix on them
 in the metal and via layers alone. It was signed off in run r23: ``make signoff
 SIGNOFF_ARGS=--record`` from a fresh clone of commit 8942081 into an empty build folder, followed
 by ``signoff run --release`` for ``signoff/rop.toml`` and for ``signoff/rop_eco.toml`` on the same
 build. The repository is handed over as its main branch alone, so releases are named here by
-their commits: 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7. Commits after
-8942081 change documents, run records and the open items only (``git diff 8942081 --stat``).
+their commits: 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7. Commits from
+8942081 to 654a222 change documents, run records and the open items only.
 
 Release 1.2 has two configurations. ``rop`` is the base layout, the RTL of release 1.1 with the
 spare cells. ``rop_eco`` is that layout after the metal-only ECO, on the RTL with the patches of
 ``eco/``, and the hand-off views come from it.
 
 Verdict
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +213,7 @@ sign-off's ``clocks`` check on the port skew of ``clk`` (52.7 ps at FF against 4
 r23 measured 24.2 ps (*r23: release run 1.2*, Port skew).
 
 Changes since release 1.1
-=========================
+-------------------------
 
 - The read enable of the pipeline is ``rd_needs_tile && !rd_tile_wait``, so a quad that waits at
   RD for its tile reads no macro (*pileus-ROP specification*, Register-file clock gating). The
@@ -70,7 +240,7 @@ Changes since release 1.1
 - The locked testbench is unchanged, and the lock check passes in both configurations.
 
 Main figures
-============
+------------
 
 Figures of run r23 are those of ``rop_eco``, and equal ``rop``'s where only one is given.
 
@@ -127,7 +297,7 @@ The tables in the hand-off notes and the flow bring-up record come from run r23,
 tables from the base's report.
 
 Missed targets and open items
-=============================
+-----------------------------
 
 - Power on the workload at TT is 104.05 mW in both configurations, 0.15 mW over the release's
   target of 103.9 mW. The clock network draws 6.5 mW against 5.6 mW in release 1.1, with the
@@ -147,7 +317,7 @@ The README lists the known weaknesses beside them, among them the reach check th
 spare group as whole.
 
 Not run
-=======
+-------
 
 - ``make model`` on this commit. The protocol models have not changed since they last ran
   without error.

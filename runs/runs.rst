@@ -268,3 +268,15 @@ decided something.
      - release 1.2: SIGNOFF PASS for ``rop`` and ``rop_eco``, and with --release; 104.05 mW (target
        103.9 mW missed), ECO 0 cells changed and 4 nets rerouted, view check misses ``scan_in`` by
        0.4 ps
+   * - r24
+     - e292409
+     - release
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - release 1.3: SIGNOFF PASS for ``rop`` and ``rop_eco``, and with --release; 103.16 mW, clock
+       network 5.68 mW with 615 clock buffers, 13 hold cells at the route stage, ECO 0 cells
+       changed and 4 nets rerouted; check-rc misses 5 figures and check-views 2 SDC slack items
+       by 0.3 ps (*r24: release run 1.3*)

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 282.7
-     - 211.3
-     - 170.2
+     - 282.0
+     - 212.4
+     - 173.1
    * - ``ring_clk``
-     - 278.7
-     - 206.8
-     - 165.0
+     - 281.5
+     - 208.6
+     - 166.4

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -6,32 +6,37 @@
    * - Clock
      - Corner
      - Insertion (ps)
-     - Port-register skew (ps)
+     - Port skew, trial route (ps)
+     - Port skew, route extraction (ps)
      - Macro clock pins (ps)
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 276.5
-     - 12.3 (3,065 registers)
-     - 151.0 to 169.0
-     - 116.0
+     - 273.6
+     - 24.8 (9,810 registers)
+     - 19.3 (9,810 registers)
+     - 151.3 to 169.3
+     - 112.9
    * - ``clk``
      - FF
-     - 162.9
-     - 6.3 (3,065 registers)
-     - 89.5 to 106.3
-     - 64.5
+     - 164.1
+     - 23.7 (9,810 registers)
+     - 19.4 (9,810 registers)
+     - 89.7 to 106.5
+     - 65.5
    * - ``ring_clk``
      - SS
-     - 275.2
-     - 2.3 (68 registers)
+     - 277.8
+     - not measured
+     - not measured
      -
      -
    * - ``ring_clk``
      - FF
-     - 160.6
-     - 3.7 (68 registers)
+     - 162.0
+     - not measured
+     - not measured
      -
      -
 
-The register tree has 2 delay stages between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.3 to 34.2 ps at TT over the 32 macro clock pins.
+The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 6. Each macro clock pin is driven by its own clock gate, and the slew there is 33.2 to 34.2 ps at TT over the 32 macro clock pins.

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -13,19 +13,19 @@
    * - Cells after synthesis
      - 47,562
    * - Placed cells, with tree, repair, hold and tap cells
-     - 59,215
+     - 56,624
    * - Registers
      - 11,258
    * - Cell area, register-file area
-     - 8,853.4 um2, 4,494.3 um2
+     - 8,616.8 um2, 4,494.3 um2
    * - Utilization of the core
-     - 61.4%
+     - 60.3%
    * - Signal wire, vias
-     - 434.5 mm, 577,348
+     - 428.8 mm, 565,174
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 282.7 ps, 41.0 ps, 24.2 ps
+     - 282.0 ps, 39.7 ps, 23.8 ps
    * - Sustained rate, two layers per tile (window, whole stream)
      - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@
      - 40.74
      - 81.20
      - 46.2 / 0.1845
-     - 1.25 / 1.28
+     - 1.25 / 1.42
    * - M3
      - 0.6
      - 31.29

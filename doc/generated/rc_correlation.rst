@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 62,361
-     - 1,775.0
-     - 1,791.0
-     - -0.9
+     - 59,154
+     - 1,699.9
+     - 1,704.3
+     - -0.3
      - yes
-     - 12,176.3
-     - 13,539.5
-     - -10.1
-     - **no**
+     - 12,965.5
+     - 13,122.4
+     - -1.2
+     - yes
    * - M3
-     - 101,739
-     - 3,189.5
-     - 3,130.0
-     - +1.9
-     - yes
-     - 17,519.3
-     - 16,865.6
-     - +3.9
-     - yes
+     - 95,411
+     - 3,142.0
+     - 2,922.8
+     - +7.5
+     - **no**
+     - 17,295.7
+     - 15,429.0
+     - +12.1
+     - **no**
    * - M4
-     - 97,633
-     - 1,810.1
-     - 1,741.7
-     - +3.9
+     - 96,333
+     - 1,800.3
+     - 1,719.1
+     - +4.7
      - yes
-     - 17,633.6
-     - 17,881.7
-     - -1.4
+     - 17,527.4
+     - 17,327.4
+     - +1.2
      - yes
    * - M5
-     - 70,798
-     - 1,387.5
-     - 1,340.6
-     - +3.5
+     - 73,336
+     - 1,372.0
+     - 1,391.7
+     - -1.4
      - yes
-     - 14,616.3
-     - 14,306.8
-     - +2.2
+     - 14,507.7
+     - 15,262.0
+     - -4.9
      - yes
    * - M6
-     - 64,351
-     - 911.1
-     - 756.4
-     - +20.5
+     - 65,617
+     - 903.7
+     - 770.5
+     - +17.3
      - **no**
-     - 12,655.4
-     - 10,501.9
-     - +20.5
+     - 12,550.9
+     - 10,965.5
+     - +14.5
      - **no**
    * - M7
-     - 38,288
-     - 547.8
-     - 473.4
-     - +15.7
+     - 39,656
+     - 542.7
+     - 491.0
+     - +10.5
      - **no**
-     - 6,953.0
-     - 6,702.7
-     - +3.7
+     - 6,937.7
+     - 7,137.2
+     - -2.8
      - yes
 
-Outside 5% in this run: M2 C -10.1%, M6 R +20.5%, M6 C +20.5%, M7 R +15.7%.
+Outside 5% in this run: M3 R +7.5%, M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%.

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
-.. |run| replace:: r23
-.. |commit| replace:: 8942081
+.. |run| replace:: r24
+.. |commit| replace:: e292409
 .. |verdict| replace:: SIGNOFF PASS

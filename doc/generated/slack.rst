@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +28.6
-     - +17.7
+     - +30.0
+     - +18.3
    * - func
      - TT
-     - +156.2
-     - +10.4
+     - +159.5
+     - +8.9
    * - func
      - FF
-     - +213.8
-     - +4.4
+     - +215.1
+     - +3.8
    * - shift
      - SS
-     - +3059.7
-     - +17.7
+     - +3013.0
+     - +18.3
    * - shift
      - TT
-     - +3324.6
-     - +10.4
+     - +3294.5
+     - +8.9
    * - shift
      - FF
-     - +3472.2
-     - +4.4
+     - +3450.2
+     - +3.8

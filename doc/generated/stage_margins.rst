@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1714.5
+     - -1715.9
      - too much
    * - floorplan
      - 50
-     - -1581.5
+     - -1582.9
      - too much
    * - place
      - 40
-     - +36.6
+     - +35.2
      - enough
    * - cts
      - 25
-     - +13.3
+     - +13.6
      - enough
    * - grt
      - 20
-     - -1.6
+     - -4.3
      - too much
    * - route
      - 0
-     - -3.8
+     - -2.3
      - enough

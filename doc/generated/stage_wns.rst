@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,34 +12,34 @@
      - -1686.0
      - -857947.5
      - 14,196
-     - -1714.5
+     - -1715.9
    * - floorplan
      - -1552.9
      - -786116.6
      - 14,202
-     - -1581.5
+     - -1582.9
    * - place
      - 65.2
      - 0.0
      - 36,727
-     - +36.6
+     - +35.2
    * - cts
-     - 41.9
+     - 43.6
      - 0.0
      - 36,727
-     - +13.3
+     - +13.6
    * - grt
-     - 27.0
+     - 25.6
      - 0.0
      - 36,727
-     - -1.6
+     - -4.3
    * - route
-     - 24.8
+     - 27.7
      - 0.0
      - 36,727
-     - -3.8
+     - -2.3
    * - sign-off
-     - 28.6
+     - 30.0
      -
      -
      - 0.0

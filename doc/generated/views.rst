@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r23, commit 8942081). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,8 +11,8 @@
    * - ``rop.gds``
      - none
      - none
-     - 92.78
-     - ``4459bc4982487aa9``
+     - 92.04
+     - ``6c5b24e2cad0616b``
    * - ``rop.lef``
      - SS
      - func
@@ -21,45 +21,45 @@
    * - ``rop.v``
      - SS
      - func
-     - 7.44
-     - ``284b9a4efa9dc860``
+     - 7.17
+     - ``32152ecb845584af``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.54
-     - ``018165aceefbf0ad``
+     - 2.78
+     - ``83a4ee9954fe162d``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.60
-     - ``42f6b8e3633d49cf``
+     - 2.85
+     - ``3ab020e57f3e725f``
    * - ``rop_FF.lib``
      - FF
      - func
-     - 2.58
-     - ``06d1dbd1308200ff``
+     - 2.80
+     - ``8d704b98cfadf51d``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 61.78
-     - ``39142dfe3d5b7d48``
+     - 61.13
+     - ``76d425bf028a9d91``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 61.78
-     - ``877c42aba63ceb71``
+     - 61.13
+     - ``18f4861f7d1f1d9e``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 61.78
-     - ``737a93ef3008b16d``
+     - 61.13
+     - ``c7d6194463834d6a``
    * - ``rop_func.sdc``
      - all
      - func
-     - 0.39
-     - ``30f2a51112e94b1d``
+     - 0.40
+     - ``f445f9e29e7ba6f0``
    * - ``rop_shift.sdc``
      - all
      - shift
-     - 0.38
-     - ``dad93231b748d11f``
+     - 0.39
+     - ``ee9c32288c9c3d0c``
