@@ -21,14 +21,27 @@ Views
 From release 1.2 the views are those of the layout after the metal-only ECO (``rop_eco``,
 below), whose base layers, pins, outline and clock tree are those of the base layout (``rop``).
 All views are written from that layout's final database by ``make views``, one layout session
-for each corner in the functional mode (``func``) and one at SS in the scan shift mode
-(``shift``). Each session loads that corner's Liberty alone and reads the mode's constraints
-without their ``set_driving_cell`` lines, which go back into the written SDC. It takes the clocks
-as propagated through the built tree, extracts the parasitics from the kit's extraction rules
-and writes the SPEF and the constraints. The functional sessions write the Liberty timing model
-of the block at their corner, and the SS session also writes the abstract LEF and the netlist
-without fillers and taps. The GDS is the ECO layout's final DEF streamed with the kit's cell
-layouts, and the register files stay empty cells in it, because the kit has no layout for them.
+for each corner in the functional mode (``func``), and after it one session for each mode
+(``func`` and the scan shift mode ``shift``) and corner that writes that corner's constraints.
+Each session loads that corner's Liberty alone and reads the mode's constraints without their
+``set_driving_cell`` lines, which go back into the written SDC. It takes the clocks as propagated
+through the built tree. The corner's first session extracts the parasitics from the kit's
+extraction rules, with the kit's via resistance on the cut layers, and writes the SPEF; the
+constraint sessions read that SPEF. The functional sessions write the Liberty timing model of the
+block at their corner, and the SS session also writes the abstract LEF and the netlist without
+fillers and taps.
+
+The SDC is written for each corner (``rop_func_SS.sdc`` and so on) because its port budgets name
+a reference pin of each clock, the register nearest the mean clock arrival, and the sign-off
+takes that register one corner a session. A single SDC for all corners names the register
+nearest the mean at all three at once, whose late arrival at SS lay 2.3 ps from the sign-off's
+reference in run r24. Up to run r24 the extraction gave each via 0 ohm, since neither the kit's
+extraction rules nor its technology LEF hold a via resistance. On r24's ECO layout, rebuilt in
+run r25, that SPEF held 9.0 Mohm in all, against the sign-off's 18.7, and its mean clock arrival
+at SS was 8.7 ps earlier than the sign-off's; with the vias it holds 18.3 Mohm.
+
+The GDS is the ECO layout's final DEF streamed with the kit's cell layouts, and the register files
+stay empty cells in it, because the kit has no layout for them.
 
 The layout tool writes the timing model with an ideal ramp at each input, and its timer adds the
 slew that the port's wire gives a step to the ramp's slew in full. A port driven by a cell, as

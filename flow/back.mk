@@ -99,7 +99,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(TECH_TCL)
 
 gds: $(FINAL_GDS)
 
-# hand-off views, one session for each corner and one SDC session for each mode
+# hand-off views, one session for each corner, and one SDC session for each mode and corner after it
 # From release 1.2 the hand-off is the layout after the metal-only ECO (flow/eco_fix.mk), whose
 # final folder holds the same files as the base's.
 HANDOFF_DIR := $(BUILD)/$(DESIGN)_eco/final
@@ -112,16 +112,18 @@ $(VIEW_STAMP): $(HANDOFF_DB) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DB) --word "$(LAYOUT_VERSION)"
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
+	rm -f $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef
 	set -e; for corner in $(VIEW_CORNERS); do \
-		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(HANDOFF_DB) VIEW_CORNER=$$corner VIEW_MODE=func \
-			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_func_$$corner.log 2>&1 \
-			|| { tail -20 $(VIEWS_DIR)/views_func_$$corner.log; exit 1; }; \
+		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(HANDOFF_DB) VIEW_PART=model VIEW_CORNER=$$corner VIEW_MODE=func \
+			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_model_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS_DIR)/views_model_$$corner.log; exit 1; }; \
 	done
-	set -e; for mode in func shift; do \
-		env $(call back_env,$(VIEWS_DIR)) SDC=constraints/$$mode.sdc STAGE_INPUT=$(HANDOFF_DB) VIEW_MODE=$$mode \
-			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_sdc_$$mode.log 2>&1 \
-			|| { tail -20 $(VIEWS_DIR)/views_sdc_$$mode.log; exit 1; }; \
-	done
+	pids=""; for mode in func shift; do for corner in $(VIEW_CORNERS); do \
+		env $(call back_env,$(VIEWS_DIR)) THREADS=2 SDC=constraints/$$mode.sdc STAGE_INPUT=$(HANDOFF_DB) \
+			VIEW_PART=sdc VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_sdc_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	if [ $$failed -ne 0 ]; then tail -n 5 $(VIEWS_DIR)/views_sdc_*.log; exit 1; fi
 	cp $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
 views: $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).lef

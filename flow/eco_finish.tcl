@@ -92,6 +92,7 @@ foreach filler $tech(fillers) {
 }
 write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 
-# extraction
+# extraction, with the vias' resistance
+set_via_resistance
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
 write_spef $results/$design.spef

@@ -25,9 +25,10 @@ LATENCY_TOLERANCE_PS = 5.0
 SPEF_TOLERANCE = 1e-4
 SESSION_TIMEOUT_S = 3600
 
-# The hand-off SDC counts port budgets from the register nearest the mean clock arrival over all
-# three corners, and the sign-off's session at each corner from the one nearest that corner's
-# mean. Run r14 found the two within 1.4 ps of each other at every corner.
+# Each hand-off SDC is written for one corner, in a session of that corner alone, as the sign-off
+# reads the constraints one corner a session. Its port budgets count from the register nearest
+# that corner's mean clock arrival, which is the sign-off's rule; the register itself may differ
+# between two sessions, since many lie within a femtosecond of the mean.
 WNS_TOLERANCE_PS = 2.0
 LIBRARIES_READ = "views: libraries read"
 
@@ -873,7 +874,7 @@ def sdc_session(args, mode, corner):
     lines, log = run_session(args, f"sdc_{mode}_{corner}", {
         "VIEWS_SESSION": "sdc", "VIEWS_CORNER": corner, "VIEWS_NETLIST": args.views / f"{args.design}.v",
         "VIEWS_TOP": args.design, "VIEWS_SPEF": args.signoff_parasitics / f"{corner}.spef",
-        "VIEWS_SDC": args.views / f"{args.design}_{mode}.sdc", "VIEWS_LIBRARY_DIR": args.work / "libraries"})
+        "VIEWS_SDC": args.views / f"{args.design}_{mode}_{corner}.sdc", "VIEWS_LIBRARY_DIR": args.work / "libraries"})
     return lines, log
 
 

@@ -603,7 +603,7 @@ def views_table(build):
     expected = [(f"{DESIGN}.gds", "none", "none"), (f"{DESIGN}.lef", "SS", "func"), (f"{DESIGN}.v", "SS", "func")]
     expected += [(f"{DESIGN}_{corner}.lib", corner, "func") for corner in CORNERS]
     expected += [(f"{DESIGN}_{corner}.spef", corner, "all") for corner in CORNERS]
-    expected += [(f"{DESIGN}_{mode}.sdc", "all", mode) for mode in ("func", "shift")]
+    expected += [(f"{DESIGN}_{mode}_{corner}.sdc", corner, mode) for mode in ("func", "shift") for corner in CORNERS]
     rows = []
     for name, corner, mode in expected:
         path = folder / name
