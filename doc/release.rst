@@ -6,11 +6,18 @@ Release 1.3 keeps the RTL and the metal-only fix of release 1.2 and rebuilds the
 smaller clock tree whose port skew is judged before the sign-off, clock estimates that agree with
 the extraction of the routed layout, and far fewer hold cells at the route stage. It also makes
 the hand-off whole: the timing models' input slews, the spare cells' reach and marks after a fix,
-and the scan check of the register-file clocks. It was signed off in run r24: ``make signoff
-SIGNOFF_ARGS=--record`` from a fresh clone of commit e292409 into an empty build folder,
+and the scan check of the register-file clocks, and the final parasitics and hand-off views
+carry the kit's via resistance. It was signed off in run r26: ``make signoff
+SIGNOFF_ARGS=--record`` from a fresh clone of commit 31ffafc into an empty build folder,
 followed by ``signoff run --release`` for ``signoff/rop.toml`` and for ``signoff/rop_eco.toml``
-on the same build. Releases are named here by their commits: 1.3 is e292409, 1.2 is 8942081,
+on the same build. Releases are named here by their commits: 1.3 is 31ffafc, 1.2 is 8942081,
 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+
+The first release run of 1.3, r24 on commit e292409, signed off the same two layouts, but its
+views carried a SPEF without the vias' resistance and its view check missed 2 SDC slack items.
+Commit 31ffafc changes the final extractions and the views alone. Run r25 traced the cause and
+tested the cure, and r26's final DEF files are byte for byte those of r25's rebuild of r24's
+flow, which gave r24's figures.
 
 As in release 1.2, ``rop`` is the base layout and ``rop_eco`` is that layout after the metal-only
 ECO on the RTL with the patches of ``eco/``, from which the hand-off views come. The RTL, the
@@ -35,10 +42,9 @@ Verdict
 
 The project's own checks (``make checks``) ran once in the same target. Nine pass: scan shift
 with the 32 register-file clock pins, the four-state reset check, the SLVT share, stage WNS, the
-two-lane bench, the register-file clock gating on both RTLs, the spare reach on both layouts and
-the clock estimate. The R/C correlation fails with 5 misses, and the hand-off view check fails on
-2 of its 24 SDC slack items, as listed below, so the ``make signoff`` target exits with an error
-after both sign-offs passed.
+two-lane bench, the register-file clock gating on both RTLs, the hand-off views, the spare reach
+on both layouts and the clock estimate. The R/C correlation fails with 5 misses, as listed below,
+so the ``make signoff`` target exits with an error after both sign-offs passed.
 
 Changes since release 1.2
 =========================
@@ -66,19 +72,24 @@ Changes since release 1.2
   database.
 - ``make check-scan`` also counts the pulses of the 32 register-file clock pins during the shift
   and requires exactly one rising edge per shift clock on each.
+- The kit's via resistance goes onto the cut layers before the extractions of the finishing
+  stages and of the views, whose parasitics leave the flow; the R/C table keeps an extraction
+  without it. The views write each mode's SDC for each corner, in a session of that corner
+  alone, from the SPEF of that corner. The hand-off SDC files are ``rop_func_SS.sdc`` and so on,
+  in place of one file for each mode.
 - The locked testbench is unchanged, and the lock check passes in both configurations.
 
 Main figures
 ============
 
-Figures of run r24 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
+Figures of run r26 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.2 (r23)
-     - 1.3 (r24)
+     - 1.3 (r26)
    * - Power on the workload at TT (target at most 103.9 mW)
      - 104.05 mW
      - 103.16 mW
@@ -126,7 +137,7 @@ Figures of run r24 are those of ``rop`` and equal ``rop_eco``'s where only one i
      - 0; 91, each run equal to release 1.1's
    * - View check: port groups off; SDC slack items off
      - 1 of 52; 0 of 24
-     - 0 of 52; 2 of 24
+     - 0 of 52; 0 of 24 (2 of 24 in r24)
    * - Global-route R/C figures outside 5% (target at most 3 of 14)
      - 4 of 14
      - 5 of 14
@@ -134,27 +145,22 @@ Figures of run r24 are those of ``rop`` and equal ``rop_eco``'s where only one i
      - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
      - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
 
-The tables in the hand-off notes and the flow bring-up record come from run r24, the sign-off
+The tables in the hand-off notes and the flow bring-up record come from run r26, the sign-off
 tables from the base's report.
 
 Missed targets and open items
 =============================
 
-- Project checks: ``check-rc`` and ``check-views`` fail, where release 1.3 allows only
-  ``check-rc`` with at most 3 misses (``project_checks_1_3``).
+- Project checks: ``check-rc`` fails, with 5 misses where release 1.3 allows at most 3
+  (``project_checks_1_3``).
 - Global-route R and C against extraction: 5 of 14 figures outside 5% on the base (M3 R +7.5%,
   M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%), each reading high, so no factor of at
-  least 1 closes it. M2's capacitance, refitted from 1.28 to 1.42, reads -1.2% against -10.1% in
-  r23 (``rc_correlation``).
-- The view check's SDC items: the functional SDC's output setup at SS reads 156.44 ps against
-  the sign-off's 154.12 ps, and the shift SDC's setup at SS 3010.65 ps against 3012.97 ps, 2 ps
-  allowed. Both are port budgets, and the reference pin that the hand-off SDC names for every
-  corner arrives 2.3 ps later at SS than the pin that the sign-off's session takes. A timing
-  session with the block's own constraints and the sign-off's parasitics already reads 1.8 ps off
-  the sign-off there (``views_sdc``).
+  least 1 closes it. The global route lays 13% more wire on M6 than the detailed route, 5% more
+  on M3 and 7% more on M7. M2's capacitance, refitted from 1.28 to 1.42, reads -1.2% against
+  -10.1% in r23 (``rc_correlation``).
 
-Release 1.2's rows ``block_power_1_2``, ``views_model`` and ``gating_first_clock_reads`` are
-closed by this run.
+The row ``views_sdc`` of r24 is closed by this run, and release 1.2's rows ``block_power_1_2``,
+``views_model`` and ``gating_first_clock_reads`` were closed by r24.
 
 The README lists the known weaknesses beside them.
 

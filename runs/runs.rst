@@ -280,3 +280,28 @@ decided something.
        network 5.68 mW with 615 clock buffers, 13 hold cells at the route stage, ECO 0 cells
        changed and 4 nets rerouted; check-rc misses 5 figures and check-views 2 SDC slack items
        by 0.3 ps (*r24: release run 1.3*)
+   * - r25
+     - 16ec596, then 31ffafc
+     - views, sign-off of slack
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - rebuild of r24's flow with r24's figures; the views' SPEF without the vias' resistance
+       (9.0 against the sign-off's 18.7 Mohm) and the hand-off SDC's reference pin traced; vias
+       from the first stage stop the clock stage at 42.3 ps; vias in the final extractions and
+       an SDC per corner pass every view check item (*r25: via resistance and the hand-off SDC
+       per corner*)
+   * - r26
+     - 31ffafc
+     - release
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - release 1.3 recorded: SIGNOFF PASS for ``rop`` and ``rop_eco``, and with --release; the
+       layouts of r25's rebuild byte for byte, every sign-off figure as in r24; the final SPEF
+       and views with the vias; check-views passes all 24 SDC slack items, check-rc misses 5
+       figures (*r26: release run 1.3*)

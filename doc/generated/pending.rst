@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -7,10 +7,8 @@
    * - Item
      - Figure and reason
    * - ``rc_correlation``
-     - global-route R and C against extraction miss 5% on 4 of 14 figures on the release 1.2 base layout (run r23): M2 C -10.1%, M6 R +20.5%, M6 C +20.5%, M7 R +15.7%; three attempts missed it (the layer fit with correlation factors, r09 to r11; long nets held to M6 and M7, r11; per-region global-route capacities, r13), the best being 3 misses (r11, and r20 on the release 1.1 layout); the detailed router keeps each layer's length within 1.5% whatever the guides hold (r13), and a factor below 1 would loosen the kit's values, which the set-up refuses
-   * - ``gating_first_clock_reads``
-     - the patched RTL reads in the first clock of slot_ready 91 times over the 12 bench runs, against the target of the 96 of release 1.1: the other 5 were idle reads of slot 0, whose select defaults to 0 while the quad at RD waits for its own pending tile, and the fix removes them by design; make check-gating holds the 91 reads that serve a quad equal to release 1.1's, run by run
-   * - ``block_power_1_2``
-     - the block draws 104.05 mW on the workload at TT in release 1.2, base and ECO alike (run r23), against the target of at most 103.9 mW: the base of run r21, with the tree builder's own leaf spans, drew 103.69 mW but failed the sign-off's port skew (52.7 ps), and leaves of at most 15 um, which pass it at 24.2 ps, add 0.65 mW of clock power (5.81 to 6.47 mW); the kept unit nets add 2,899 synthesized cells; spare flops with tied clocks, the one other saving tried, leave 60 unclocked registers, which check_setup and the sign-off's constrained check refuse; a leaf span between 15 and 23 um is untried
-   * - ``views_model``
-     - the hand-off views of release 1.2, written from the ECO's layout, miss the view check in one of 52 port groups (run r23): the timing model reads scan_in's setup 5.4 ps (SS) and 5.0 ps (TT) below flat timing, against 5 ps allowed, on the pessimistic side; every other group and every other item passes; the cause was not looked into in the run's time
+     - global-route R and C against extraction miss 5% on 5 of 14 figures on the release 1.3 base layout (run r24): M3 R +7.5%, M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%; M2 C, which read -10.1% in r23, reads -1.2% with its factor raised from 1.28 to 1.42, judged on r24 and not on the run it was fitted to; every figure that misses reads high and would need a factor below 1, which the set-up refuses (M3's factors are 1 and 1.04); earlier attempts missed as well (the layer fit with correlation factors, r09 to r11; long nets held to M6 and M7, r11; per-region global-route capacities, r13), the best being 3 misses (r11, and r20 on the release 1.1 layout); the detailed router keeps each layer's length within 1.5% whatever the guides hold (r13); since release 1.3 the global routes are timed from the extraction rules, so this table no longer prices the route stage's timing
+   * - ``project_checks_1_3``
+     - release 1.3's target is every project check in make signoff passing except check-rc, with at most 3 misses; in run r24 check-rc misses 5 figures (row rc_correlation) and check-views misses 2 of its SDC slack items by 0.3 ps (row views_sdc); every other check passes
+   * - ``views_sdc``
+     - the hand-off SDCs of release 1.3 miss the view check's 2 ps on 2 of its 24 SDC slack items (run r24): the functional SDC gives an output setup WNS of 156.44 ps at SS against the sign-off's 154.12 ps (to l2_req_valid), and the shift SDC a setup WNS of 3010.65 ps at SS against 3012.97 ps (from rst_n); both paths are port budgets, whose reference pin of clk the hand-off SDC names once for every corner (u_tiles.u_rsp_fifo.g_entry[6].value[86]), where the sign-off's session at SS takes u_tiles.u_xfer.data_addr[1]; a timing session with the block's own constraints and the sign-off's SS parasitics takes a third pin (u_back.g_lane[2].u_lane.wr_color[14]) and reads 155.89 ps, 1.8 ps off the sign-off, so most of the gap lies between the timing sessions and not in the written SDC; every model port group, the clock latencies and the other 22 SDC slack items pass; no fix was tried in the release's time

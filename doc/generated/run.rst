@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
 
-.. |run| replace:: r24
-.. |commit| replace:: e292409
+.. |run| replace:: r26
+.. |commit| replace:: 31ffafc
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
 
 .. list-table::
    :header-rows: 1

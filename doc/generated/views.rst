@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r24, commit e292409). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +12,7 @@
      - none
      - none
      - 92.04
-     - ``6c5b24e2cad0616b``
+     - ``f51962589a88a24c``
    * - ``rop.lef``
      - SS
      - func
@@ -26,40 +26,60 @@
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.78
-     - ``83a4ee9954fe162d``
+     - 2.80
+     - ``59470a965defee6a``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.85
-     - ``3ab020e57f3e725f``
+     - 2.88
+     - ``51ba96e8bdb603c8``
    * - ``rop_FF.lib``
      - FF
      - func
-     - 2.80
-     - ``8d704b98cfadf51d``
+     - 2.82
+     - ``0301f23c542ace88``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 61.13
-     - ``76d425bf028a9d91``
+     - 70.58
+     - ``33cab973449c1a12``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 61.13
-     - ``18f4861f7d1f1d9e``
+     - 70.58
+     - ``3a799d24c472b0db``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 61.13
-     - ``c7d6194463834d6a``
-   * - ``rop_func.sdc``
-     - all
+     - 70.58
+     - ``fcd8b88207b98ea6``
+   * - ``rop_func_SS.sdc``
+     - SS
+     - func
+     - 0.38
+     - ``f3012739118731e4``
+   * - ``rop_func_TT.sdc``
+     - TT
+     - func
+     - 0.39
+     - ``b5a9472ec4278c40``
+   * - ``rop_func_FF.sdc``
+     - FF
      - func
      - 0.40
-     - ``f445f9e29e7ba6f0``
-   * - ``rop_shift.sdc``
-     - all
+     - ``7f28d294a52851ef``
+   * - ``rop_shift_SS.sdc``
+     - SS
+     - shift
+     - 0.37
+     - ``dc97bd5ca0a3c0e5``
+   * - ``rop_shift_TT.sdc``
+     - TT
+     - shift
+     - 0.38
+     - ``99a676bf664c35b4``
+   * - ``rop_shift_FF.sdc``
+     - FF
      - shift
      - 0.39
-     - ``ee9c32288c9c3d0c``
+     - ``a9b64cddca4d04e1``
