@@ -305,3 +305,16 @@ decided something.
        layouts of r25's rebuild byte for byte, every sign-off figure as in r24; the final SPEF
        and views with the vias; check-views passes all 24 SDC slack items, check-rc misses 5
        figures (*r26: release run 1.3*)
+   * - r27
+     - 31ffafc
+     - detailed route, finishing stage
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - trials on r26's clock tree, not kept: the global route lifts nets of 5 to 40 um to M6
+       (34.2 against 16.5 mm routed); layer adjustments move no layer by over 2.2 mm; layer
+       holds by net span move the router with the global route, and two routed trials missed 8
+       and 7 R/C figures against r26's 5 (*r27: layer choice by net length, global route against
+       router*)
