@@ -95,7 +95,7 @@ ci: bench bench-eco synth place equiv early
 # signed off as rop_eco, whose layout gives the hand-off views. Both verdicts and the project's own
 # checks count: the target fails if any fails, after all have run. SIGNOFF_ARGS=--record writes
 # each run's figures to runs/signoff.csv.
-signoff: synth place equiv gds picture
+signoff: synth place equiv gds spef picture
 	status=0; $(call signoff_cmd,--out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)) || status=1; \
 	$(MAKE) --no-print-directory eco-synth eco-fix views || status=1; \
 	$(call signoff_eco_cmd,--out $(BUILD)/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)) || status=1; \

@@ -1,6 +1,6 @@
 # Layout stages after placement, included by the top Makefile after flow/flow.mk
 
-.PHONY: cts route eco finish gds views picture runs-picture
+.PHONY: cts route eco finish spef gds views picture runs-picture
 
 CTS_DIR := $(OUT)/cts
 ROUTE_DIR := $(OUT)/route
@@ -90,6 +90,26 @@ $(FINAL_DB) $(FINAL_DEF) &: $(FINAL_STAMP)
 
 finish: $(FINAL_DB)
 
+# final parasitics, extracted by OpenROAD from the final DEF (flow/extract.tcl says why)
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+EXTRACT_SCRIPTS := flow/extract.tcl flow/via_resistance.tcl flow/settings.tcl
+OPENROAD ?= openroad
+EXTRACT_THREADS := 4
+
+# (final DEF, SPEF, log, stamp)
+define extract_rule
+$(4): $(1) FORCE
+	@$$(PYTHON) scripts/stamp.py $$@ $$(EXTRACT_SCRIPTS) $$(TECH_TCL) $(1) --word "$$(shell $$(OPENROAD) -version 2>/dev/null)"
+
+$(2): $(4)
+	env FLOW_DIR=$$(FLOW_DIR) TECH_TCL=$$(TECH_TCL) THREADS=$$(EXTRACT_THREADS) FINAL_DEF=$(1) SPEF=$$@ \
+		$$(OPENROAD) -no_init -exit flow/extract.tcl > $(3) 2>&1 || { tail -20 $(3); rm -f $$@; exit 1; }
+	@grep "^extract:" $(3)
+endef
+$(eval $(call extract_rule,$(FINAL_DEF),$(FINAL_SPEF),$(FINAL_DIR)/extract.log,$(FINAL_DIR)/extract.sha))
+
+spef: $(FINAL_SPEF)
+
 # GDS, with the register files as black boxes
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 
@@ -108,13 +128,17 @@ HANDOFF_GDS := $(HANDOFF_DIR)/$(DESIGN).gds
 VIEW_CORNERS := SS TT FF
 VIEW_STAMP := $(VIEWS_DIR)/inputs.sha
 
-$(VIEW_STAMP): $(HANDOFF_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DB) --word "$(LAYOUT_VERSION)"
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
+
+$(VIEW_STAMP): $(HANDOFF_DB) $(HANDOFF_SPEF) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) flow/views.tcl $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DB) $(HANDOFF_SPEF) \
+		--word "$(LAYOUT_VERSION)"
 
 $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
 	rm -f $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.spef
 	set -e; for corner in $(VIEW_CORNERS); do \
-		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(HANDOFF_DB) VIEW_PART=model VIEW_CORNER=$$corner VIEW_MODE=func \
+		env $(call back_env,$(VIEWS_DIR)) STAGE_INPUT=$(HANDOFF_DB) FINAL_SPEF=$(HANDOFF_SPEF) VIEW_PART=model \
+			VIEW_CORNER=$$corner VIEW_MODE=func \
 			$(call layout_cmd,flow/views.tcl) > $(VIEWS_DIR)/views_model_$$corner.log 2>&1 \
 			|| { tail -20 $(VIEWS_DIR)/views_model_$$corner.log; exit 1; }; \
 	done

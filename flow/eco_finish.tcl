@@ -92,7 +92,5 @@ foreach filler $tech(fillers) {
 }
 write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 
-# extraction, with the vias' resistance
-set_via_resistance
-extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-write_spef $results/$design.spef
+# The final SPEF is extracted from the DEF in a step of its own (flow/extract.tcl), with the
+# sign-off's extractor.

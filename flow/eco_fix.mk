@@ -67,7 +67,7 @@ $(ECO_FINAL_STAMP): $(ECO_FINAL_DEF) FORCE
 		$(LAYOUT_CHECK_HOOK) scripts/eco_route.py $(FUNC_SDC) $(ECO_FINAL_DEF) $(ECO_CHANGED) $(ECO_EDIT_LOG) \
 		$(ECO_FIX_BASE_DEF) --word "$(LAYOUT_VERSION)"
 
-$(ECO_FINAL_DB) $(ECO_FINAL_DIR)/$(DESIGN).v $(ECO_FINAL_DIR)/$(DESIGN).spef &: $(ECO_FINAL_STAMP)
+$(ECO_FINAL_DB) $(ECO_FINAL_DIR)/$(DESIGN).v &: $(ECO_FINAL_STAMP)
 	$(call eco_step,final,$(ECO_FINAL_DIR)/final.log,env FLOW_DIR=$(FLOW_DIR) THREADS=$(ECO_FIX_THREADS) \
 		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_DB=$(ECO_FINAL_DB) REPORT_DIR=$(ECO_FINAL_DIR)/reports \
 		ECO_EDIT_LOG=$(ECO_EDIT_LOG) $(call layout_cmd,flow/eco_final.tcl))
@@ -86,7 +86,11 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DB) flow/gds.py $(TECH_TCL)
 	$(call eco_step,gds,$(ECO_FINAL_DIR)/gds.log,klayout -zz -r flow/gds.py -rd def_file=$(ECO_FINAL_DEF) -rd out=$@ \
 		-rd tech=$(TECH_TCL))
 
-eco-fix-layout: $(ECO_FINAL_GDS)
+# final parasitics, as for the base
+ECO_FINAL_SPEF := $(ECO_FINAL_DIR)/$(DESIGN).spef
+$(eval $(call extract_rule,$(ECO_FINAL_DEF),$(ECO_FINAL_SPEF),$(ECO_FINAL_DIR)/extract.log,$(ECO_FINAL_DIR)/extract.sha))
+
+eco-fix-layout: $(ECO_FINAL_GDS) $(ECO_FINAL_SPEF)
 
 # timing of the base and of the ECO's layout, one session for each mode and corner, fast first
 ECO_FIX_CORNERS := FF TT SS

@@ -65,16 +65,17 @@ write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 
 # extraction
 # The R/C table compares wires layer by layer, and the global-route estimate holds the vias apart
-# (its row 'Not on a layer'), so the table's extraction leaves the vias at 0 ohm. The final
-# parasitics then carry the vias' resistance.
+# (its row 'Not on a layer'), so the table's extraction leaves the vias at 0 ohm. The table
+# compares the layout tool's estimate with its own extraction.
+# The final SPEF is extracted from the DEF in a step of its own (flow/extract.tcl), with the
+# sign-off's extractor. The timing report below is on the layout tool's extraction with the
+# vias, which reads more capacitance (run r25).
 # The kit has one set of extraction rules, so both corners read the same parasitics.
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
 write_spef $reports/rc_extracted_wires.spef
 write_rc_extracted $reports/rc_extracted.csv $reports/rc_extracted_wires.spef
 set_via_resistance
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-write_spef $results/$design.spef
-read_spef $results/$design.spef
 
 set file [open $reports/timing_final.txt w]
 foreach scene {ss ff} {

@@ -44,14 +44,14 @@ puts $file [join $lines \n]
 close $file
 set ::env(SDC) $view_sdc
 
-# parasitics of the corner, with the vias' resistance that the setup put on the cut layers
+# parasitics of the corner: the final SPEF, which the sign-off's extractor wrote with the vias'
+# resistance (flow/extract.tcl). The kit has one set of extraction rules, so each corner's file
+# holds the same parasitics.
 # The constraints come after the parasitics, so that the port budgets take their reference pin
 # from the extracted clock tree, as the sign-off does.
 set spef $results/${design}_$corner.spef
 if {$part eq "model"} {
-    set_via_resistance
-    extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
-    write_spef $spef
+    file copy -force [flow_file FINAL_SPEF] $spef
 }
 if {![file isfile $spef]} {
     flow_fail "$spef does not exist: the corner's model session writes it"
