@@ -19,8 +19,12 @@ scan_check = $(PYTHON) scripts/scan_shift.py --netlist $(1) --bench tests/scan/s
 	--models $(CELL_MODELS) $(MACRO_MODEL) --settings flow/settings.tcl \
 	--simulator "$(CHECK_GATE_SIM) scan_shift_tb" --work $(CHECKS_DIR)/$(2) $(3)
 
+# The ECO's netlist is checked as well, since a fix on spare cells can break a chain or a macro
+# gate's test enable.
+ECO_FINAL_NETLIST ?= $(BUILD)/$(DESIGN)_eco/final/$(DESIGN).v
 check-scan: $(CELL_MODELS)
 	$(call scan_check,$(FINAL_NETLIST),scan,--macro-clocks)
+	$(call scan_check,$(ECO_FINAL_NETLIST),scan_eco,--macro-clocks)
 
 check-scan-place: $(CELL_MODELS)
 	$(call scan_check,$(PLACE_NETLIST),scan_place)
