@@ -8,7 +8,7 @@ proc flow_fail {message} {
     exit 1
 }
 
-foreach name {FINAL_DEF FINAL_DB REPORT_DIR ECO_EDIT_LOG} {
+foreach name {FINAL_DEF FINAL_DB REPORT_DIR ECO_EDIT_LOG BASE_DONT_TOUCH} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         flow_fail "$name is not set"
     }
@@ -116,6 +116,32 @@ if {$groups == 0} {
 set spent [lsort $spent]
 set expected [expr {$groups * $gates_per_group - [llength $edit_spent]}]
 
+# the base's other dont_touch marks (port buffers, the macro gates' test-enable buffers), as
+# the edit step listed them from the base's database
+if {![file isfile $::env(BASE_DONT_TOUCH)]} {
+    flow_fail "list of the base's dont_touch marks $::env(BASE_DONT_TOUCH) does not exist"
+}
+set file [open $::env(BASE_DONT_TOUCH)]
+set other_cells 0
+set other_nets 0
+foreach line [split [string trim [read $file]] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(inst|net) (\S+)$} $line -> kind name]} {
+        flow_fail "$::env(BASE_DONT_TOUCH): line '$line' is not understood"
+    }
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} {
+        flow_fail "$kind $name, marked dont_touch in the base, is not in the ECO layout"
+    }
+    $object setDoNotTouch 1
+    if {$kind eq "inst"} {
+        incr other_cells
+    } else {
+        incr other_nets
+    }
+}
+close $file
+
 file mkdir $::env(REPORT_DIR)
 set report [open $::env(REPORT_DIR)/eco_spares.txt w]
 puts $report "spare_groups $groups"
@@ -125,8 +151,11 @@ puts $report "spent_by_connection [llength $spent] $spent"
 puts $report "dont_touch_tie_nets $groups"
 puts $report "dont_touch_gates $marked"
 puts $report "dont_touch_gates_expected $expected"
+puts $report "dont_touch_other_cells $other_cells"
+puts $report "dont_touch_other_nets $other_nets"
 close $report
 puts "eco final: $marked of [expr {$groups * $gates_per_group}] spare gates and $groups tie nets dont_touch, spent: $spent"
+puts "eco final: $other_cells other cells and $other_nets other nets dont_touch again, as in the base"
 
 if {$marked != $expected} {
     flow_fail "$marked spare gates marked dont_touch, expected $expected"

@@ -33,25 +33,32 @@ set spare_file [open [flow_file SPARE_REPORT]]
 set spare_text [read $spare_file]
 close $spare_file
 if {![regexp -line {^dont_touch_gates (\d+)$} $spare_text -> gates_expected]
-    || ![regexp -line {^dont_touch_tie_nets (\d+)$} $spare_text -> tie_nets_expected]} {
+    || ![regexp -line {^dont_touch_tie_nets (\d+)$} $spare_text -> tie_nets_expected]
+    || ![regexp -line {^dont_touch_other_cells (\d+)$} $spare_text -> other_cells_expected]
+    || ![regexp -line {^dont_touch_other_nets (\d+)$} $spare_text -> other_nets_expected]} {
     flow_fail "[flow_file SPARE_REPORT] gives no dont_touch counts"
 }
 set gates_marked 0
+set other_cells_marked 0
 foreach inst [$block getInsts] {
-    if {[regexp {^spare_\d+_} [$inst getName]] && [$inst isDoNotTouch]} {
+    if {![$inst isDoNotTouch]} continue
+    if {[regexp {^spare_\d+_} [$inst getName]]} {
         incr gates_marked
+    } else {
+        incr other_cells_marked
     }
 }
-set tie_nets_marked 0
+set nets_marked 0
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
-        incr tie_nets_marked
+        incr nets_marked
     }
 }
-puts "eco finish: $gates_marked spare gates and $tie_nets_marked nets dont_touch"
-if {$gates_marked != $gates_expected || $tie_nets_marked != $tie_nets_expected} {
-    flow_fail "$gates_marked spare gates and $tie_nets_marked nets dont_touch in the database,\
-        where the final stage marked $gates_expected and $tie_nets_expected"
+set nets_expected [expr {$tie_nets_expected + $other_nets_expected}]
+puts "eco finish: $gates_marked spare gates, $other_cells_marked other cells and $nets_marked nets dont_touch"
+if {$gates_marked != $gates_expected || $other_cells_marked != $other_cells_expected || $nets_marked != $nets_expected} {
+    flow_fail "$gates_marked spare gates, $other_cells_marked other cells and $nets_marked nets dont_touch in the\
+        database, where the final stage marked $gates_expected, $other_cells_expected and $nets_expected"
 }
 
 # final checks

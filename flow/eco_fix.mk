@@ -18,6 +18,7 @@ ECO_FINAL_DIR := $(ECO_FIX_OUT)/final
 ECO_TIMING_DIR := $(ECO_FIX_OUT)/timing
 ECO_CHANGED := $(ECO_EDIT_DIR)/changed_nets.txt
 ECO_EDIT_LOG := $(ECO_EDIT_DIR)/edit.log
+ECO_BASE_DONT_TOUCH := $(ECO_EDIT_DIR)/reports/base_dont_touch.txt
 ECO_TECH_LEF = $(firstword $(shell sed -n 's/^set tech(lef) {\([^ }]*\).*/\1/p' $(TECH_TCL)))
 
 eco_fix_env = RESULT_DIR=$(1) REPORT_DIR=$(1)/reports THREADS=$(ECO_FIX_THREADS) SDC=$(FUNC_SDC) TIMER_HOOK=$(LAYOUT_TIMER_HOOK)
@@ -34,7 +35,7 @@ $(ECO_EDIT_STAMP): FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/eco_fix.tcl $(ECO_FIX_EDIT) $(ECO_FIX_BASE_DB) \
 		--word "$(LAYOUT_VERSION)"
 
-$(ECO_PATCHED_DEF) $(ECO_CHANGED) &: $(ECO_EDIT_STAMP)
+$(ECO_PATCHED_DEF) $(ECO_CHANGED) $(ECO_BASE_DONT_TOUCH) &: $(ECO_EDIT_STAMP)
 	rm -f $(ECO_CHANGED)
 	$(call eco_step,edit,$(ECO_EDIT_LOG),env $(call eco_fix_env,$(ECO_EDIT_DIR)) STAGE_INPUT=$(ECO_FIX_BASE_DB) \
 		ECO_EDIT="$(ECO_FIX_EDIT)" $(call layout_cmd,flow/eco_fix.tcl))
@@ -64,13 +65,13 @@ ECO_SPARE_REPORT := $(ECO_FINAL_DIR)/reports/eco_spares.txt
 
 $(ECO_FINAL_STAMP): $(ECO_FINAL_DEF) FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) flow/eco_final.tcl flow/eco_finish.tcl \
-		$(LAYOUT_CHECK_HOOK) scripts/eco_route.py $(FUNC_SDC) $(ECO_FINAL_DEF) $(ECO_CHANGED) $(ECO_EDIT_LOG) \
+		$(LAYOUT_CHECK_HOOK) scripts/eco_route.py $(FUNC_SDC) $(ECO_FINAL_DEF) $(ECO_CHANGED) $(ECO_EDIT_LOG) $(ECO_BASE_DONT_TOUCH) \
 		$(ECO_FIX_BASE_DEF) --word "$(LAYOUT_VERSION)"
 
 $(ECO_FINAL_DB) $(ECO_FINAL_DIR)/$(DESIGN).v &: $(ECO_FINAL_STAMP)
 	$(call eco_step,final,$(ECO_FINAL_DIR)/final.log,env FLOW_DIR=$(FLOW_DIR) THREADS=$(ECO_FIX_THREADS) \
 		FINAL_DEF=$(ECO_FINAL_DEF) FINAL_DB=$(ECO_FINAL_DB) REPORT_DIR=$(ECO_FINAL_DIR)/reports \
-		ECO_EDIT_LOG=$(ECO_EDIT_LOG) $(call layout_cmd,flow/eco_final.tcl))
+		ECO_EDIT_LOG=$(ECO_EDIT_LOG) BASE_DONT_TOUCH=$(ECO_BASE_DONT_TOUCH) $(call layout_cmd,flow/eco_final.tcl))
 	@grep "^eco final:" $(ECO_FINAL_DIR)/final.log
 	$(call eco_step,finish,$(ECO_FINAL_DIR)/finish.log,env $(call eco_fix_env,$(ECO_FINAL_DIR)) STAGE_INPUT=$(ECO_FINAL_DB) \
 		ECO_CHANGED=$(ECO_CHANGED) SPARE_REPORT=$(ECO_SPARE_REPORT) CHECK_HOOK=$(LAYOUT_CHECK_HOOK) \

@@ -91,6 +91,26 @@ proc eco_move {iterm net} {
     puts "eco: [eco_pin_name $iterm] from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to [$net getName]"
 }
 
+# dont_touch marks of the base outside the spare groups
+# A DEF carries no dont_touch, so the final stage, which reads the ECO layout from its DEF, sets
+# these marks again from this list. The spare groups' marks are set there by their own rule.
+set dont_touch_file [open $reports/base_dont_touch.txt w]
+set dont_touch_count 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![regexp {^spare_\d+_} [$inst getName]]} {
+        puts $dont_touch_file "inst [$inst getName]"
+        incr dont_touch_count
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![regexp {^spare_\d+_} [$net getName]]} {
+        puts $dont_touch_file "net [$net getName]"
+        incr dont_touch_count
+    }
+}
+close $dont_touch_file
+puts "eco: $dont_touch_count dont_touch marks of the base outside the spare groups"
+
 # cells before the edit
 set cells_before [dict create]
 foreach inst [$block getInsts] {
