@@ -300,10 +300,10 @@ Review of release 1.3
 Release 1.3 keeps the RTL and the ECO patch of release 1.2 and changes the clock tree, the
 clock estimates of the layout stages and the route stage's hold repair. Each finding below gives
 a case in which the plan of the change would have failed, the fix that the flow carries, and
-what covers it, with the figures of run r24, the first release run on commit e292409. Run r26,
-the release run on commit 31ffafc, built the layouts of run r25's rebuild of r24's flow byte for
-byte and gave each of these figures again; that commit changes the final extractions and the
-hand-off views alone.
+what covers it, with the figures of run r24, the first release run on commit e292409. Runs r26
+(commit 31ffafc) and r29 (commit 7704903, the release run of 1.3) built the same layouts byte for
+byte and gave each of these figures again; those commits change the final extractions, the
+hand-off views, the ECO's final database marks and the scan check alone.
 
 .. list-table::
    :header-rows: 1

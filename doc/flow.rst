@@ -70,13 +70,26 @@ Neither the kit's extraction rules nor its technology LEF hold a via resistance,
 extractor gives a via 0 ohm unless the database's cut layers carry one, and the sign-off puts
 one on each before it extracts. The kit's own set-up states them for the flow's estimates, in
 the libraries' unit: 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7. Since
-commit 31ffafc the finishing stage, the ECO's finish and the views put those values on the cut
-layers before the extraction whose parasitics leave the flow (``set_via_resistance`` in
-``flow/setup.tcl``), and the step stops if the kit's set-up lacks a via between two signal
-layers. On r24's ECO layout the SPEF without them held 9.0 Mohm over all nets against the
-sign-off's 18.7, and the mean ``clk`` arrival at SS came 8.7 ps early; with them it holds
-18.3 Mohm (run r25). The layout tool's extraction still gives 9.4% more capacitance than the
-sign-off's on the same rules (79.25 against 72.42 pF).
+commit 31ffafc those values go onto the cut layers before the extraction whose parasitics leave
+the flow (``set_via_resistance`` in ``flow/via_resistance.tcl``), and the step stops if the
+kit's set-up lacks a via between two signal layers. On r24's ECO layout the SPEF without them
+held 9.0 Mohm over all nets against the sign-off's 18.7, and the mean ``clk`` arrival at SS came
+8.7 ps early; with them the layout tool's extraction held 18.3 Mohm (run r25).
+
+Final parasitics
+----------------
+
+The layout tool's extraction gives 9.4% more capacitance than the sign-off's on the same rules,
+layout and vias (79.24 against 72.42 pF over all nets of r26's layouts), most of it on short nets
+of the lower layers: nets that lie on M2 alone read 23% more, on M3 alone 14%, and on M6 and M7
+alone within 5% (run r28, on r26's base layout, net by net against OpenROAD's extraction of the
+same DEF). OpenROAD's extractor, which the sign-off runs, gives the sign-off's totals. Since commit
+ef17b42 the final SPEF of the base (``make spef``) and of the ECO layout (``make eco-fix``) is
+therefore extracted by OpenROAD from the final DEF, with the vias' resistance
+(``flow/extract.tcl``), and the views take the ECO layout's SPEF over for each corner. The step
+stops if a routed signal net has no parasitics in the file. On r26's layouts it wrote 72.42 pF and
+18.65 Mohm, the sign-off's totals (run r28), and so it did in the release run r29. The stages' own
+extractions, which their repairs and reports use, and the R/C table stay the layout tool's.
 
 The stages up to routing, the route stage's extraction and the timing ECO leave the vias out,
 since the tree, the stops and the estimates are set for an estimate without them. On r24's
@@ -99,7 +112,7 @@ under the margin, through the option in ``tools/route_repair.tcl``, as the ECO s
 done since run r12. Without it, a development run of the release commit's flow inserted 1,373
 hold buffers at the route stage for 11 endpoints that missed the margin by 0.5 ps at most, and
 with it 13. In run r23 the route stage had inserted 2,783 hold buffers after 5,584 at the clock
-stage, and in runs r24 and r26 it inserted 13 after 6,683 (``cts.log`` and ``route.log``).
+stage, and in runs r24, r26 and r29 it inserted 13 after 6,683 (``cts.log`` and ``route.log``).
 
 Spare cells and kept nets
 =========================
@@ -231,7 +244,7 @@ threads, stopped at 49.7 ps (SS) and 50.6 ps (FF) at
 ``u_back.g_lane[1].u_lane.b2_product_low[43]``, the register that r22's sign-off named. The
 route stage on r22's routed layout stopped at 43.3 ps (SS) and 45.0 ps (FF).
 
-The port skew of runs r24 and r26, on the same layout, at each stage:
+The port skew of runs r24, r26 and r29, on the same layout, at each stage:
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +327,12 @@ factors' floor of 1, the stage margins and the hold uncertainty are unchanged.
 the route stage's global route with the route stage's extraction, register by register at SS,
 and fails unless the global route's mean difference is within 10 ps and its spread within 20 ps
 (``build/checks/clock_correlation.txt``). It failed on r23's global-route arrivals from the layer
-values (+14.1 ps, 29.7 ps). In runs r24 and r26, on the same layout:
+values (+14.1 ps, 29.7 ps). In runs r24, r26 and r29, on the same layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - Estimate, runs r24 and r26
+   * - Estimate, runs r24, r26 and r29
      - Mean (ps)
      - Spread (ps)
      - Least to largest (ps)
@@ -393,7 +406,7 @@ route stage times its global routes from the extraction rules, so the table meas
 fit and its factors against extraction, not the timing of the global route. Both sides leave the
 vias out: the estimate holds them apart, and the finishing stage extracts the table's side
 before it puts the vias' resistance on the cut layers. The misses follow the layers' lengths:
-in runs r24 and r26 the global route lays 74.4 mm on M6 where the detailed route lays 65.6 mm,
+in runs r24, r26 and r29 the global route lays 74.4 mm on M6 where the detailed route lays 65.6 mm,
 and 5% more than it on M3 and 7% more on M7, while each of these layers' resistance per um lies
 within 2% of extraction. M2's capacitance
 factor was raised from 1.28 to 1.42 after it read 10.1% low in run r23. M6's R and C and M7's R

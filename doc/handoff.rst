@@ -25,9 +25,12 @@ for each corner in the functional mode (``func``), and after it one session for 
 (``func`` and the scan shift mode ``shift``) and corner that writes that corner's constraints.
 Each session loads that corner's Liberty alone and reads the mode's constraints without their
 ``set_driving_cell`` lines, which go back into the written SDC. It takes the clocks as propagated
-through the built tree. The corner's first session extracts the parasitics from the kit's
-extraction rules, with the kit's via resistance on the cut layers, and writes the SPEF; the
-constraint sessions read that SPEF. The functional sessions write the Liberty timing model of the
+through the built tree. The corner's first session takes over the ECO layout's final SPEF,
+which OpenROAD's extractor, the sign-off's, writes from the final DEF with the kit's via
+resistance on the cut layers, as that corner's SPEF; the constraint sessions read that SPEF. The
+kit has one set of extraction rules, so the three files hold the same parasitics, and these are
+the sign-off's (72.42 pF and 18.65 Mohm over all nets in run r29). Up to commit ef17b42 the
+layout tool extracted them, with 9.4% more capacitance. The functional sessions write the Liberty timing model of the
 block at their corner, and the SS session also writes the abstract LEF and the netlist without
 fillers and taps.
 
@@ -49,9 +52,10 @@ the sign-off times it, gets about the root of the sum of their squares. The view
 therefore moves the slew index of each input's setup and hold tables so that the first cell sees
 the slew of that root (2,608 tables on 651 inputs). Without this, ``scan_in``, whose wires are
 the longest of the inputs, read 5.4 ps less setup slack and 4.6 ps more hold slack than the flat
-block at SS in the view check of run r23. In run r26 the three models, now from
-parasitics with the vias, pass every port group, with ``scan_in``'s setup 1.5 ps (SS), 0.8 ps
-(TT) and 0.1 ps (FF) from the flat block (1.4, 0.8 and 0.1 ps in r24). The timing models take the inputs
+block at SS in the view check of run r23. In run r29 the three models, from the sign-off
+extractor's parasitics with the vias, pass every port group, with ``scan_in``'s setup 1.6 ps
+(SS), 1.0 ps (TT) and 0.3 ps (FF) from the flat block (1.5, 0.8 and 0.1 ps in r26 on the layout
+tool's parasitics). The timing models take the inputs
 of a gate one at a time, as the sign-off's timer and every layout stage do. The layout tool's
 timer by default treats inputs on the same net as switching together, and in run r17 that made
 the SS model's ``quad_ready`` hold 6.2 ps shorter than the flat block (a gate with two inputs on
@@ -294,8 +298,8 @@ table generator reads. The ECO layout that the views come from was signed off as
 the ECO's goals among them, and in SIGNOFF PASS with 30 checks with ``--release``. Its worst setup and
 hold slack equal the base's at every mode and corner but FF setup, where the registers' setup
 reads 0.7 to 0.8 ps more in both modes, and the output ports' setup 0.8 ps less in the functional
-mode and 0.8 ps more in the shift mode (*r24: release run 1.3*), and run r26 gave the same
-figures (*r26: release run 1.3*).
+mode and 0.8 ps more in the shift mode (*r24: release run 1.3*), and runs r26 and r29 gave the
+same figures (*r26: release run 1.3*, *r29: release run 1.3*).
 
 .. include:: generated/signoff.rst
 
@@ -331,10 +335,9 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 .. include:: generated/pending.rst
 
-The list above is that of commit 31ffafc, as the run read it. The commit that records run r26
-brought it up to date: ``views_sdc``, the 2 of 24 SDC slack items of r24's view check, is closed
-by r26, ``project_checks_1_3`` keeps the R/C correlation's miss alone, and ``rc_correlation``
-names the layers' lengths as the cause. ``signoff/pending`` holds the rows as they stand.
+The list above is that of commit 7704903, as the run read it. The commit that records run r29
+brought it up to date: both rows name r29 with the same figures, and ``rc_correlation`` the trials
+of r27. ``signoff/pending`` holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 
@@ -353,13 +356,13 @@ These are known as well:
   routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
-  first is met only when the R/C table above shows no miss. In run r26 it misses 5 of 14 figures, all reading high, and a factor below 1 is barred, so
-  3 misses is the floor.
+  first is met only when the R/C table above shows no miss. In run r29 it misses 5 of 14
+  figures, all reading high, and a factor below 1 is barred.
 - The check of these views against the final database of the ECO layout (``make check-views``)
   compares every port group of each corner's model against the flat block within 5 ps, and each
-  mode's SDC at each corner against the sign-off's WNS within 2 ps. In run r26 the models pass
-  every port group, and all 24 SDC slack items lie within 2 ps, where r24's single SDC for all
-  corners missed 2 by 0.3 ps.
+  mode's SDC at each corner against the sign-off's WNS within 2 ps. In run r29 the models pass
+  every port group, and all 24 SDC slack items lie within 2 ps (the largest gap 1.26 ps), where
+  r24's single SDC for all corners missed 2 by 0.3 ps.
 
   - The check compares the worst port of each group only. On the views rebuilt from r23's ECO
     layout, ``scan_in[0]`` was 6.7 ps off while the group showed 5.4 ps.
@@ -370,15 +373,15 @@ These are known as well:
   - The shift-mode SDC is timed with the clock-gate copies that the integration rules describe.
   - The check compares obstructions by layer extent only, and the SPEF by net capacitance only,
     so it did not see the vias' resistance missing from the views up to r24.
-  - The SDCs' reference registers differ from the sign-off's at every corner, since many
-    registers lie within a femtosecond of the mean arrival; their slack items lie up to 1.25 ps
-    from the sign-off's (run r25).
+  - The SDCs' reference registers can differ from the sign-off's, since many registers lie
+    within a femtosecond of the mean arrival; their slack items lay up to 1.25 ps from the
+    sign-off's in run r25 and up to 1.26 ps in run r28.
 - The layout tool's extraction gives 9.4% more capacitance than the sign-off's on the same
-  layout and rules, and the SPEF of the views carry it (run r25).
-
-- The ECO's final database has its free spare gates and tie nets marked ``dont_touch`` again,
-  but the 42 port buffers and the 9 test-enable buffers of the macro gates lose their marks with
-  the DEF and are not marked again.
+  layout and rules (runs r25 and r28). The SPEF of the views no longer carry it, since OpenROAD
+  extracts them, but the layout stages' timing and repair do.
+- The ECO's final database has its free spare gates and tie nets marked ``dont_touch`` again by
+  their rule, and the 42 port buffers and the 9 test-enable buffers of the macro gates from the
+  list of the base's marks that the edit step writes.
 - The README's list of known weaknesses holds the rest.
 
 Rebuilding the views

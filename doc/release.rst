@@ -6,18 +6,22 @@ Release 1.3 keeps the RTL and the metal-only fix of release 1.2 and rebuilds the
 smaller clock tree whose port skew is judged before the sign-off, clock estimates that agree with
 the extraction of the routed layout, and far fewer hold cells at the route stage. It also makes
 the hand-off whole: the timing models' input slews, the spare cells' reach and marks after a fix,
-and the scan check of the register-file clocks, and the final parasitics and hand-off views
-carry the kit's via resistance. It was signed off in run r26: ``make signoff
-SIGNOFF_ARGS=--record`` from a fresh clone of commit 31ffafc into an empty build folder,
-followed by ``signoff run --release`` for ``signoff/rop.toml`` and for ``signoff/rop_eco.toml``
-on the same build. Releases are named here by their commits: 1.3 is 31ffafc, 1.2 is 8942081,
-1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+and the scan check of the register-file clocks on both layouts, and the final parasitics and
+hand-off views carry the kit's via resistance and the sign-off's capacitance. It was signed off
+in run r29: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 7704903 into an
+empty build folder, followed by ``signoff run --release`` for ``signoff/rop.toml`` and for
+``signoff/rop_eco.toml`` on the same build. Releases are named here by their commits: 1.3 is
+7704903, 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
 
 The first release run of 1.3, r24 on commit e292409, signed off the same two layouts, but its
 views carried a SPEF without the vias' resistance and its view check missed 2 SDC slack items.
-Commit 31ffafc changes the final extractions and the views alone. Run r25 traced the cause and
-tested the cure, and r26's final DEF files are byte for byte those of r25's rebuild of r24's
-flow, which gave r24's figures.
+The second, r26 on commit 31ffafc, put the vias' resistance into the final extractions and the
+views, and wrote the hand-off SDC for each corner (run r25 traced the cause). Commits ef17b42 to
+7704903 change what leaves the flow after the layout: the final SPEF of both layouts is
+extracted by OpenROAD, the sign-off's extractor, in place of the layout tool, whose capacitance
+read 9.4% higher; the ECO's final database gets back the base's other ``dont_touch`` marks; and
+``make check-scan`` also runs on the ECO's netlist (run r28). The final DEF files of r29 are byte
+for byte those of r26 and of r25's rebuild of r24's flow, which gave r24's figures.
 
 As in release 1.2, ``rop`` is the base layout and ``rop_eco`` is that layout after the metal-only
 ECO on the RTL with the patches of ``eco/``, from which the hand-off views come. The RTL, the
@@ -40,11 +44,12 @@ Verdict
      - SIGNOFF PASS, 29 checks passed
      - SIGNOFF PASS, 30 checks passed
 
-The project's own checks (``make checks``) ran once in the same target. Nine pass: scan shift
-with the 32 register-file clock pins, the four-state reset check, the SLVT share, stage WNS, the
-two-lane bench, the register-file clock gating on both RTLs, the hand-off views, the spare reach
-on both layouts and the clock estimate. The R/C correlation fails with 5 misses, as listed below,
-so the ``make signoff`` target exits with an error after both sign-offs passed.
+The project's own checks (``make checks``) ran once in the same target. Nine pass: scan shift with
+the 32 register-file clock pins on both layouts' netlists, the four-state reset check, the SLVT
+share, stage WNS, the two-lane bench, the register-file clock gating on both RTLs, the hand-off
+views, the spare reach on both layouts and the clock estimate. The R/C correlation fails with 5
+misses, as listed below, so the ``make signoff`` target exits with an error after both sign-offs
+passed.
 
 Changes since release 1.2
 =========================
@@ -77,19 +82,26 @@ Changes since release 1.2
   without it. The views write each mode's SDC for each corner, in a session of that corner
   alone, from the SPEF of that corner. The hand-off SDC files are ``rop_func_SS.sdc`` and so on,
   in place of one file for each mode.
+- The final SPEF of both layouts is extracted from the final DEF by OpenROAD, with the vias'
+  resistance (``make spef``, ``make eco-fix``), and the views take the ECO layout's over for each
+  corner. It holds the sign-off's totals, 72.42 pF and 18.65 Mohm, where the layout tool's
+  extraction held 79.24 pF (*pileus-ROP flow bring-up*, Final parasitics).
+- The ECO's edit step lists the base's ``dont_touch`` marks outside the spare groups, and the final
+  stage sets them again on the 42 port buffers and the 9 test-enable buffers of the macro gates.
+- ``make check-scan`` runs on the final netlists of both layouts.
 - The locked testbench is unchanged, and the lock check passes in both configurations.
 
 Main figures
 ============
 
-Figures of run r26 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
+Figures of run r29 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.2 (r23)
-     - 1.3 (r26)
+     - 1.3 (r29)
    * - Power on the workload at TT (target at most 103.9 mW)
      - 104.05 mW
      - 103.16 mW
@@ -137,7 +149,7 @@ Figures of run r26 are those of ``rop`` and equal ``rop_eco``'s where only one i
      - 0; 91, each run equal to release 1.1's
    * - View check: port groups off; SDC slack items off
      - 1 of 52; 0 of 24
-     - 0 of 52; 0 of 24 (2 of 24 in r24)
+     - 0 of 52; 0 of 24, the largest gap 1.26 ps (2 of 24 missed in r24)
    * - Global-route R/C figures outside 5% (target at most 3 of 14)
      - 4 of 14
      - 5 of 14
@@ -145,7 +157,7 @@ Figures of run r26 are those of ``rop`` and equal ``rop_eco``'s where only one i
      - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
      - 99.8%, 99.3%; 30 of 30 and 20 of 20 on each RTL
 
-The tables in the hand-off notes and the flow bring-up record come from run r26, the sign-off
+The tables in the hand-off notes and the flow bring-up record come from run r29, the sign-off
 tables from the base's report.
 
 Missed targets and open items
@@ -159,8 +171,8 @@ Missed targets and open items
   on M3 and 7% more on M7. M2's capacitance, refitted from 1.28 to 1.42, reads -1.2% against
   -10.1% in r23 (``rc_correlation``).
 
-The row ``views_sdc`` of r24 is closed by this run, and release 1.2's rows ``block_power_1_2``,
-``views_model`` and ``gating_first_clock_reads`` were closed by r24.
+The row ``views_sdc`` of r24 was closed by r26, and release 1.2's rows ``block_power_1_2``,
+``views_model`` and ``gating_first_clock_reads`` by r24.
 
 The README lists the known weaknesses beside them.
 
@@ -173,7 +185,6 @@ Not run
   landing only.
 - No second fix was made on the ECO layout, so the restored ``dont_touch`` marks have not yet
   served a fix.
-- ``make check-scan`` on the ECO's netlist.
 
 Release 1.2
 ===========

@@ -318,3 +318,29 @@ decided something.
        holds by net span move the router with the global route, and two routed trials missed 8
        and 7 R/C figures against r26's 5 (*r27: layer choice by net length, global route against
        router*)
+   * - r28
+     - ef17b42 to 7704903
+     - views, view check
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - final SPEF of both layouts from OpenROAD's extractor: the layouts of r26 byte for byte,
+       72.42 pF and 18.65 Mohm, the sign-off's totals, where the layout tool's held 79.24 pF;
+       check-views passes against r26's sign-off, largest SDC gap 1.26 ps (*r28: final parasitics
+       from the sign-off's extractor*); then the ECO netlist in check-scan and the ECO's
+       other dont_touch marks restored
+   * - r29
+     - 7704903
+     - release
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - release 1.3 recorded: SIGNOFF PASS for ``rop`` and ``rop_eco``, and with --release; the
+       layouts of r26 byte for byte, every sign-off item as in r26; the final SPEF from the
+       sign-off's extractor (72.42 pF, 18.65 Mohm), the ECO's other dont_touch marks restored,
+       check-scan on both netlists; check-views passes, check-rc misses 5 figures (*r29: release
+       run 1.3*)

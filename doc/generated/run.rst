@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
 
-.. |run| replace:: r26
-.. |commit| replace:: 31ffafc
+.. |run| replace:: r29
+.. |commit| replace:: 7704903
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
 
 .. list-table::
    :header-rows: 1

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r26, commit 31ffafc). Do not edit.
+.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,7 +12,7 @@
      - none
      - none
      - 92.04
-     - ``f51962589a88a24c``
+     - ``a4a5297697e2027e``
    * - ``rop.lef``
      - SS
      - func
@@ -26,60 +26,60 @@
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.80
-     - ``59470a965defee6a``
+     - 2.81
+     - ``ce525e02667b7883``
    * - ``rop_TT.lib``
      - TT
      - func
      - 2.88
-     - ``51ba96e8bdb603c8``
+     - ``ca56d6e083dc2fad``
    * - ``rop_FF.lib``
      - FF
      - func
      - 2.82
-     - ``0301f23c542ace88``
+     - ``0cc0b3ddced792d3``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 70.58
-     - ``33cab973449c1a12``
+     - 98.66
+     - ``c8d117686230b9cb``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 70.58
-     - ``3a799d24c472b0db``
+     - 98.66
+     - ``c8d117686230b9cb``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 70.58
-     - ``fcd8b88207b98ea6``
+     - 98.66
+     - ``c8d117686230b9cb``
    * - ``rop_func_SS.sdc``
      - SS
      - func
-     - 0.38
-     - ``f3012739118731e4``
+     - 0.37
+     - ``61ea86710a4ae075``
    * - ``rop_func_TT.sdc``
      - TT
      - func
-     - 0.39
-     - ``b5a9472ec4278c40``
+     - 0.35
+     - ``b448e6fbf1ae9c97``
    * - ``rop_func_FF.sdc``
      - FF
      - func
      - 0.40
-     - ``7f28d294a52851ef``
+     - ``59d225881d6fb273``
    * - ``rop_shift_SS.sdc``
      - SS
      - shift
-     - 0.37
-     - ``dc97bd5ca0a3c0e5``
+     - 0.36
+     - ``815696bd789fcd28``
    * - ``rop_shift_TT.sdc``
      - TT
      - shift
-     - 0.38
-     - ``99a676bf664c35b4``
+     - 0.34
+     - ``7ee969acc78eee32``
    * - ``rop_shift_FF.sdc``
      - FF
      - shift
      - 0.39
-     - ``a9b64cddca4d04e1``
+     - ``19795cd988e8b15d``
