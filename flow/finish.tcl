@@ -71,11 +71,46 @@ write_verilog -remove_cells [concat $fillers $tech(tap)] $results/$design.v
 # sign-off's extractor. The timing report below is on the layout tool's extraction with the
 # vias, which reads more capacitance (run r25).
 # The kit has one set of extraction rules, so both corners read the same parasitics.
+# An extraction reaches the timer only with -for_timing: without it the timer sees no wires.
+# Up to commit d71aaa1 the report below was timed so, and read hold at -42.7 ps and setup at
+# +66.8 ps at SS on release 1.3's base layout, where the extraction gives +19.6 and +27.7 ps
+# (run r30). The table's extraction is written to a SPEF and needs no timer.
 extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
 write_spef $reports/rc_extracted_wires.spef
 write_rc_extracted $reports/rc_extracted.csv $reports/rc_extracted_wires.spef
 set_via_resistance
-extract_parasitics -ext_model_file $tech(platform)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $tech(platform)/rcx_patterns.rules
+
+# The timer must see the extracted wires: every hundredth routed signal net is asked for its wire
+# capacitance, and one that reads none stops the stage.
+set sampled 0
+set bare {}
+set routed_index 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+        continue
+    }
+    if {[incr routed_index] % 100 != 1} {
+        continue
+    }
+    incr sampled
+    with_output_to_variable text {
+        report_net [get_nets [$net getName]]
+    }
+    if {![regexp {Wire capacitance: *([-0-9.eE+]+)} $text -> wire_cap]} {
+        flow_fail "report_net gave no wire capacitance for [$net getName]"
+    }
+    if {$wire_cap <= 0} {
+        lappend bare [$net getName]
+    }
+}
+if {$sampled == 0} {
+    flow_fail "no routed signal net to sample for the timer's parasitics"
+}
+if {[llength $bare]} {
+    flow_fail "the timer sees no wire capacitance on [llength $bare] of $sampled sampled nets, first [lindex $bare 0]"
+}
+puts "final: the timer sees wires on all $sampled sampled nets"
 
 set file [open $reports/timing_final.txt w]
 foreach scene {ss ff} {
