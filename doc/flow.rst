@@ -90,6 +90,10 @@ therefore extracted by OpenROAD from the final DEF, with the vias' resistance
 stops if a routed signal net has no parasitics in the file. On r26's layouts it wrote 72.42 pF and
 18.65 Mohm, the sign-off's totals (run r28), and so it did in the release run r29. The stages' own
 extractions, which their repairs and reports use, and the R/C table stay the layout tool's.
+The layout tool hands an extraction to its timer only with ``-for_timing``. Up to commit d71aaa1
+the finishing stage extracted without it, so its own timing report was timed with no wires (hold
+-42.7 ps at SS on r29's base); since commit 4762a67 it is timed on the extraction with the vias,
+and the stage stops if a sampled routed net reads no wire capacitance (run r30).
 
 The stages up to routing, the route stage's extraction and the timing ECO leave the vias out,
 since the tree, the stops and the estimates are set for an estimate without them. On r24's
@@ -411,6 +415,9 @@ and 5% more than it on M3 and 7% more on M7, while each of these layers' resista
 within 2% of extraction. M2's capacitance
 factor was raised from 1.28 to 1.42 after it read 10.1% low in run r23. M6's R and C and M7's R
 read high and would need factors below 1, which the set-up refuses, so 3 misses is the floor.
+Run r30 cut M3's capacity by region, which overflowed at the pin channels' mouths, and held
+nets of 30 to 60 um to M4-M7 in the global route alone: M3 then passed, but the router laid
+2.6 mm more on M3 and 3.0 mm less on M5 than before, and M5 missed in R and C.
 
 .. include:: generated/rc_correlation.rst
 

@@ -337,7 +337,7 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 The list above is that of commit 7704903, as the run read it. The commit that records run r29
 brought it up to date: both rows name r29 with the same figures, and ``rc_correlation`` the trials
-of r27. ``signoff/pending`` holds the rows as they stand.
+of r27, to which run r30 added its own. ``signoff/pending`` holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 

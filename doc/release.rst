@@ -169,7 +169,8 @@ Missed targets and open items
   M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%), each reading high, so no factor of at
   least 1 closes it. The global route lays 13% more wire on M6 than the detailed route, 5% more
   on M3 and 7% more on M7. M2's capacitance, refitted from 1.28 to 1.42, reads -1.2% against
-  -10.1% in r23 (``rc_correlation``).
+  -10.1% in r23 (``rc_correlation``). In run r30, after the release, a global route held nearer
+  the routed layers passed M3 but the router then moved wire from M5 to M3, and M5 missed.
 
 The row ``views_sdc`` of r24 was closed by r26, and release 1.2's rows ``block_power_1_2``,
 ``views_model`` and ``gating_first_clock_reads`` by r24.
@@ -185,6 +186,21 @@ Not run
   landing only.
 - No second fix was made on the ECO layout, so the restored ``dont_touch`` marks have not yet
   served a fix.
+
+After the release
+=================
+
+- The base's finishing stage wrote its own timing report (``reports/timing_final.txt`` and the
+  log's ``final:`` line) from an extraction that the layout tool does not hand to its timer, so
+  in release 1.3 and in every release before it that report was timed with no wires: hold
+  -42.7 ps and setup +66.8 ps at SS on r29's base, where the layout tool's extraction gives
+  +19.6 and +27.7 ps without the vias. No check, table or document took a figure from it.
+  Commit 4762a67 times it on the extraction with the vias and stops the stage if the timer reads
+  no wire on a sample of the routed nets; the stage writes its DEF, database and netlist before,
+  and they stay byte for byte the same (run r30). The release's layouts, SPEF, views and
+  sign-off figures are not touched.
+- Run r30 tried two more cures of the R/C misses on release 1.3's clock tree, M3's capacity cut
+  by region and layer holds kept to the global route; neither is kept.
 
 Release 1.2
 ===========

@@ -344,3 +344,16 @@ decided something.
        sign-off's extractor (72.42 pF, 18.65 Mohm), the ECO's other dont_touch marks restored,
        check-scan on both netlists; check-views passes, check-rc misses 5 figures (*r29: release
        run 1.3*)
+   * - r30
+     - d71aaa1 to 4762a67
+     - detailed route, finishing stage
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - trials on r29's clock tree, not kept: M3 capacity cut by region overflows at the pin
+       channels' mouths; layer holds kept to the global route pass M3, but the router lays
+       3.0 mm less on M5 and the table still misses 5 figures; the finishing stage's timing
+       report, timed with no wires since it was written, is timed on extraction from 4762a67
+       (*r30: global-route layer trials, and the finishing stage's timing report*)
