@@ -32,7 +32,9 @@ kit has one set of extraction rules, so the three files hold the same parasitics
 the sign-off's (72.42 pF and 18.65 Mohm over all nets in run r29). Up to commit ef17b42 the
 layout tool extracted them, with 9.4% more capacitance. The functional sessions write the Liberty timing model of the
 block at their corner, and the SS session also writes the abstract LEF and the netlist without
-fillers and taps.
+fillers and taps. The abstract names no ``SYMMETRY``, and the copies are placed unflipped, with
+their origin on a multiple of 0.192 um, where every signal pin lies on a track of its layer
+(*pileus-ROP integration*, Pins).
 
 The SDC is written for each corner (``rop_func_SS.sdc`` and so on) because its port budgets name
 a reference pin of each clock, the register nearest the mean clock arrival, and the sign-off

@@ -72,6 +72,16 @@ The quad input and status pins are on the west edge, toward shader export and th
 The L2 links are on the east edge, toward L2 across the die. The ring, clock, reset and scan
 pins are on the north edge, so the ring can be chained from slice to slice along a row.
 
+The copies are placed in the block's own orientation (the abstract names no ``SYMMETRY``), for
+the reason below. With a copy's origin on a multiple of 0.192 um in x and in y,
+over a track grid with the kit's offsets, every signal pin lies on a track of its layer: 533 pins
+on M4 and 370 on M6 at the west and east edges, 48 on M5 and 40 on M7 at the north edge
+(``make check-pin-tracks`` on the views of run r29). A copy flipped in y has no origin at which
+its M4 and M6 pins both lie on tracks: with the M6 pins on theirs, each M4 pin lies 24 nm off.
+The same holds for M5 and M7 in a copy flipped in x. The supplies come up on M9 straps 2 um wide
+that run north to south on an 8 um pitch, VDD's starting 7.16 um and VSS's 3.16 um from the
+block's west edge, and the GPU's straps and bumps meet them there.
+
 Hand-off views
 ==============
 

@@ -2,7 +2,7 @@
 
 include tools/checks_tools.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate
+.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -74,6 +74,10 @@ check-views: $(TECH_TCL)
 		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(HANDOFF_SIGNOFF)/report.json \
 		--signoff-parasitics $(HANDOFF_SIGNOFF)/parasitics --sta "$(STA)" --work $(CHECKS_DIR)/views
 
+# signal pins of the hand-off abstract on the kit's routing tracks, with the block unmirrored
+check-pin-tracks: $(TECH_TCL)
+	$(PYTHON) scripts/check_pin_tracks.py --lef $(VIEWS_DIR)/$(DESIGN).lef --tech $(TECH_TCL) --out $(CHECKS_DIR)/pin_tracks.txt
+
 # reach of the spare cells over every row site of the base and of the ECO's layout, where the
 # cells that the edit's log names are spent
 check-spares: $(TECH_TCL)
@@ -100,7 +104,7 @@ check-gating: $(CELL_MODELS) $(PATCHED_DESIGN)
 		--work $(CHECKS_DIR)/gating_eco)
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate
+CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
