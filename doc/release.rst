@@ -201,6 +201,11 @@ After the release
   sign-off figures are not touched.
 - Run r30 tried two more cures of the R/C misses on release 1.3's clock tree, M3's capacity cut
   by region and layer holds kept to the global route; neither is kept.
+- Run r31 built commit 437459e from a fresh clone into an empty build folder with ``make
+  signoff``: SIGNOFF PASS for ``rop`` and ``rop_eco``, the final DEF files of both layouts and the
+  abstract byte for byte those of r29, and every sign-off figure equal but run times; the own
+  checks as in r29. Commit 6894f26 adds ``make check-pin-tracks``, which holds the abstract's
+  signal pins on the kit's tracks with the block unflipped; it passes on r31's views.
 
 Release 1.2
 ===========

@@ -357,3 +357,17 @@ decided something.
        3.0 mm less on M5 and the table still misses 5 figures; the finishing stage's timing
        report, timed with no wires since it was written, is timed on extraction from 4762a67
        (*r30: global-route layer trials, and the finishing stage's timing report*)
+   * - r31
+     - 437459e
+     - sign-off, own checks
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - check of the flow after r30, not a release: ``make signoff`` from a fresh clone into an
+       empty build folder; SIGNOFF PASS for ``rop`` (29 checks) and ``rop_eco`` (30), both final
+       DEFs, the views' abstract and every sign-off figure but run times as in r29; the
+       finishing stage's new stop passes (598 sampled nets) and its report reads setup +19.87 ps
+       and hold +3.70 ps on the layout tool's extraction with the vias; every own check passes
+       but check-rc (5 misses); ``make check-pin-tracks``, from 6894f26, passes on its views
