@@ -1,8 +1,9 @@
 # The project's own checks beside the sign-off, included by the top Makefile after the flow's
 
 include tools/checks_tools.mk
+include scripts/hold_cells.mk
 
-.PHONY: checks check-scan check-scan-place check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
+.PHONY: checks check-scan check-scan-place check-chains check-chains-mutants check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -21,13 +22,33 @@ scan_check = $(PYTHON) scripts/scan_shift.py --netlist $(1) --bench tests/scan/s
 
 # The ECO's netlist is checked as well, since a fix on spare cells can break a chain or a macro
 # gate's test enable.
+# Both also hold their chains to the order that the clock-tree stage recorded when it stitched them.
 ECO_FINAL_NETLIST ?= $(BUILD)/$(DESIGN)_eco/final/$(DESIGN).v
+SCAN_ORDER := $(OUT)/cts/reports/scan_order.csv
 check-scan: $(CELL_MODELS)
-	$(call scan_check,$(FINAL_NETLIST),scan,--macro-clocks)
-	$(call scan_check,$(ECO_FINAL_NETLIST),scan_eco,--macro-clocks)
+	$(call scan_check,$(FINAL_NETLIST),scan,--macro-clocks --order $(SCAN_ORDER))
+	$(call scan_check,$(ECO_FINAL_NETLIST),scan_eco,--macro-clocks --order $(SCAN_ORDER))
 
 check-scan-place: $(CELL_MODELS)
 	$(call scan_check,$(PLACE_NETLIST),scan_place)
+
+# chain rules, recorded order and port reach on the final layouts, the base's and the ECO's
+# The ECO layout is made from the base's routed database, so both are held to the same record.
+CHAINS_DIR := $(CHECKS_DIR)/chains
+chains_check = $(PYTHON) scripts/check_chains.py --netlist $(1) --def $(2) --settings flow/settings.tcl \
+	--order $(SCAN_ORDER) --out $(CHAINS_DIR)/$(3)
+
+# The ECO's layout is checked even when the base's fails.
+check-chains:
+	status=0; \
+	$(call chains_check,$(FINAL_NETLIST),$(FINAL_DEF),chains.txt) || status=1; \
+	$(call chains_check,$(ECO_FINAL_NETLIST),$(ECO_FINAL_DEF),chains_eco.txt) || status=1; \
+	exit $$status
+
+# the chain check on two mutants of the final netlist, one without the lockup latch and one with
+# two flops of chain 0 swapped, each of which must fail
+check-chains-mutants:
+	$(call chains_check,$(FINAL_NETLIST),$(FINAL_DEF),mutants.txt) --mutants $(CHAINS_DIR)/mutants
 
 # control outputs known after reset, on the synthesized netlist
 check-xcheck: $(CELL_MODELS) $(SYNTH_NETLIST)
@@ -104,7 +125,7 @@ check-gating: $(CELL_MODELS) $(PATCHED_DESIGN)
 		--work $(CHECKS_DIR)/gating_eco)
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
+CHECKS := check-scan check-chains check-chains-mutants check-hold-cells check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"

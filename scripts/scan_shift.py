@@ -27,8 +27,24 @@ def fail(message):
     sys.exit(1)
 
 
-def trace_chains(netlist, chains, scan_masters, lockup):
-    """Each chain's scan flops in order and the number of inversions from scan_in to scan_out."""
+class ChainError(Exception):
+    pass
+
+
+class Chain:
+    def __init__(self):
+        self.elements = []
+        self.links = []
+        self.parity = 0
+        self.error = None
+
+    @property
+    def flops(self):
+        return [name for kind, name in self.elements if kind == "flop"]
+
+
+def trace_elements(netlist, chains, scan_masters, lockup):
+    """Each chain's flops and latches in shift order from scan_in, with the cells on its links."""
     loads = netlist.loads()
     port_of = {netlist.net(port): port for port in netlist.ports}
 
@@ -44,7 +60,7 @@ def trace_chains(netlist, chains, scan_masters, lockup):
         return None
 
     # Repair may put buffers and inverters on a chain, so the next stage is searched through them.
-    def next_stages(net, parity):
+    def next_stages(net, parity, links):
         found = []
         pending = [(net, parity)]
         visited = set()
@@ -64,43 +80,111 @@ def trace_chains(netlist, chains, scan_masters, lockup):
                 elif kind == "latch" and pin == "D":
                     found.append(("latch", inst, parity))
                 elif kind in ("buffer", "inverter") and pin == "A" and connections.get("Y"):
+                    links.append(inst)
                     pending.append((netlist.net(connections["Y"]), parity ^ (kind == "inverter")))
         return found
 
-    traced = []
-    for chain in range(chains):
+    def follow(chain, traced):
         port = f"scan_in[{chain}]"
         if port not in netlist.ports:
-            fail(f"{netlist.path} has no port {port}")
+            raise ChainError(f"{netlist.path} has no port {port}")
         net = netlist.net(port)
-        flops = []
         parity = 0
         visited = set()
         while True:
-            stages = next_stages(net, parity)
+            stages = next_stages(net, parity, traced.links)
             if len(stages) != 1:
-                fail(f"chain {chain}: {len(stages)} next stages after {len(flops)} flops (net {net})")
+                raise ChainError(f"chain {chain}: {len(stages)} next stages after {len(traced.elements)} elements "
+                                 f"(net {net})")
             kind, name, parity = stages[0]
             if kind == "port":
                 if name != f"scan_out[{chain}]":
-                    fail(f"chain {chain} ends at {name}")
-                break
+                    raise ChainError(f"chain {chain} ends at {name}")
+                traced.parity = parity
+                return
             if name in visited:
-                fail(f"chain {chain} meets {name} twice")
+                raise ChainError(f"chain {chain} meets {name} twice")
             visited.add(name)
             master, connections = netlist.instances[name]
             output = connections.get("QN" if kind == "flop" else "Q")
             if not output:
-                fail(f"chain {chain}: {name} ({master}) has no output net")
+                raise ChainError(f"chain {chain}: {name} ({master}) has no output net")
+            traced.elements.append((kind, name))
             if kind == "flop":
-                flops.append(name)
                 parity ^= 1
             net = netlist.net(output)
-        traced.append((flops, parity))
 
+    traced = []
+    for chain in range(chains):
+        found = Chain()
+        try:
+            follow(chain, found)
+        except ChainError as error:
+            found.error = str(error)
+        traced.append(found)
+    return traced, role
+
+
+def trace_chains(netlist, chains, scan_masters, lockup):
+    """Each chain's scan flops in order and the number of inversions from scan_in to scan_out."""
+    found, role = trace_elements(netlist, chains, scan_masters, lockup)
+    for chain in found:
+        if chain.error:
+            fail(chain.error)
+    traced = [(chain.flops, chain.parity) for chain in found]
     on_chain = {name for flops, _ in traced for name in flops}
     outside = [inst for inst, (master, _) in netlist.instances.items() if role(master) == "flop" and inst not in on_chain]
     return traced, outside
+
+
+# recorded order
+def record_name(name):
+    """Instance names compare without escapes and the space that closes an escaped name."""
+    return name.replace("\\", "").rstrip(" ")
+
+
+def read_order(path):
+    """The recorded shift order, chain by chain; raises ChainError on anything it cannot read."""
+    if not path.is_file():
+        raise ChainError(f"{path} does not exist")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].strip() != "chain,position,instance":
+        raise ChainError(f"{path}: header is not 'chain,position,instance'")
+    record = {}
+    for number, line in enumerate(lines[1:], 2):
+        found = re.fullmatch(r"(\d+),(\d+),(.+)", line.rstrip("\r"))
+        if not found:
+            raise ChainError(f"{path}:{number}: cannot read '{line[:80]}'")
+        chain, position, name = int(found.group(1)), int(found.group(2)), found.group(3)
+        names = record.setdefault(chain, [])
+        if position != len(names):
+            raise ChainError(f"{path}:{number}: chain {chain} position {position} follows position {len(names) - 1}")
+        names.append(record_name(name))
+    if not record:
+        raise ChainError(f"{path} records no chain")
+    return record
+
+
+def order_results(traced, record):
+    """(name, value, limit, good, note) for each chain's traced elements against the record."""
+    results = []
+    for chain, found in enumerate(traced):
+        names = [record_name(name) for _, name in found.elements]
+        recorded = record.get(chain, [])
+        same = 0
+        while same < min(len(names), len(recorded)) and names[same] == recorded[same]:
+            same += 1
+        good = same == len(names) == len(recorded) and not found.error
+        note = None
+        if not good:
+            here = names[same] if same < len(names) else "the chain's end"
+            there = recorded[same] if same < len(recorded) else "the chain's end"
+            note = f"chain {chain} position {same}: traced {here}, recorded {there}"
+        results.append((f"scan_chain{chain}_order", same, f"={max(len(names), len(recorded))}", good, note))
+    extra = sorted(set(record) - set(range(len(traced))))
+    if extra:
+        results.append(("scan_order_chains", len(record), f"={len(traced)}", False, f"the record holds chain {extra[0]}"))
+    return results
 
 
 def macro_clock_pins(netlist, master, count):
@@ -145,6 +229,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     parser.add_argument("--macro-clocks", action="store_true",
                         help="also count the rising edges of every macro clock pin in the shift")
+    parser.add_argument("--order", type=Path, help="shift order recorded by the clock-tree stage (scan_order.csv)")
     args = parser.parse_args()
 
     for path in [args.netlist, args.bench, args.settings, *args.models]:
@@ -166,6 +251,14 @@ def main():
     except NetlistError as error:
         fail(str(error))
     traced, outside = trace_chains(netlist, chains, scan_masters, settings["lockup_latch"])
+    orders = []
+    if args.order:
+        try:
+            record = read_order(args.order)
+        except ChainError as error:
+            fail(str(error))
+        elements, _ = trace_elements(netlist, chains, scan_masters, settings["lockup_latch"])
+        orders = order_results(elements, record)
     lengths = [len(flops) for flops, _ in traced]
     print(f"scan_shift: {args.netlist}: {sum(lengths)} flops in {chains} chains, lengths {' '.join(map(str, lengths))}")
 
@@ -250,6 +343,10 @@ def main():
     result("scan_flops_outside_chains", len(outside), "=0", not outside)
     if outside:
         print(f"scan_shift: outside every chain, such as {outside[0]}")
+    for name, value, limit, good, note in orders:
+        result(name, value, limit, good)
+        if note:
+            print(f"scan_shift: {note}")
 
     # Each macro clock pin must rise once in every shift clock and never show X or Z in the window.
     if pins:
