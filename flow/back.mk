@@ -18,7 +18,7 @@ CTS_STAMP := $(CTS_DIR)/inputs.sha
 CTS_DB := $(CTS_DIR)/cts.odb
 
 $(CTS_STAMP): $(PLACE_DB) FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(LAYOUT_ESTIMATE_HOOK) flow/cts.tcl $(FUNC_SDC) $(PLACE_DB) --word "$(LAYOUT_VERSION)"
+	@$(PYTHON) scripts/stamp.py $@ $(FLOW_SCRIPTS) $(TECH_FILES) $(LAYOUT_ESTIMATE_HOOK) flow/cts.tcl flow/scan_restitch.tcl $(FUNC_SDC) $(PLACE_DB) --word "$(LAYOUT_VERSION)"
 
 $(CTS_DB): $(CTS_STAMP)
 	env $(call back_env,$(CTS_DIR)) STAGE_INPUT=$(PLACE_DB) $(call layout_cmd,flow/cts.tcl) \
@@ -150,7 +150,15 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_STAMP)
 	if [ $$failed -ne 0 ]; then tail -n 5 $(VIEWS_DIR)/views_sdc_*.log; exit 1; fi
 	cp $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).gds
 
-views: $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).lef
+# scan DEF of the hand-off's chains, traced from its netlist in the order that the layout holds
+HANDOFF_SCAN_DEF := $(VIEWS_DIR)/$(DESIGN)_scan.def
+
+$(HANDOFF_SCAN_DEF): $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).def flow/settings.tcl scripts/scan_def.py \
+		scripts/scan_shift.py scripts/check_chains.py scripts/check_floorplan.py scripts/netlist.py
+	$(PYTHON) scripts/scan_def.py --netlist $(HANDOFF_DIR)/$(DESIGN).v --def $(HANDOFF_DIR)/$(DESIGN).def \
+		--settings flow/settings.tcl --out $@
+
+views: $(HANDOFF_GDS) $(VIEWS_DIR)/$(DESIGN).lef $(HANDOFF_SCAN_DEF)
 
 # picture of the final layout, drawn by OpenROAD
 FINAL_PNG := $(FINAL_DIR)/$(DESIGN).png

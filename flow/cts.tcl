@@ -79,6 +79,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+
 # Mean of the early and late arrival of a clock's rising edge at a pin, in ps
 proc clock_arrival {pin scene {clock clk}} {
     with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
@@ -112,6 +113,77 @@ proc place_at {inst point} {
     $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $inst setPlacementStatus PLACED
 }
+
+# gated trunks split
+# The tree builder drives the leaves of each gated tree from one buffer behind the gate. Behind
+# the B2 gate that trunk reached 22 leaf buffers over 59 x 60 um, which the router lays on M6 and
+# M7 in long runs. On the trial route its wire took 27 ps and its slow edge slowed every leaf
+# buffer, so the B2 registers were the latest of the block (25.0 ps from the mean at SS, on the
+# stop). A trunk whose leaves spread wider than the span below is split in two by location, each
+# half driven by a buffer of half the drive at its own centre, so no level is added. The gate
+# then drives the wire out to both, and takes the strongest clock gate of the kit's list. With
+# the split alone the B2 registers came 37 ps late at SS, behind the smaller gate.
+set trunk_report [open $reports/gated_trunks.txt w]
+puts $trunk_report "gate,trunk_buffer,leaves,width_um,height_um,split"
+foreach gate [$block getInsts] {
+    if {[[$gate getMaster] getName] ni $tech(clock_gates)} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL" || [llength [$gated getITerms]] != 2} continue
+    set trunk_buffer ""
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tech(clock_buffers)} {
+            set trunk_buffer [$iterm getInst]
+        }
+    }
+    if {$trunk_buffer eq ""} continue
+    set trunk [[$trunk_buffer findITerm Y] getNet]
+    set leaves {}
+    foreach iterm [$trunk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend leaves [list {*}[center [[$iterm getInst] getBBox]] $iterm]
+        }
+    }
+    set xs [lmap leaf $leaves {lindex $leaf 0}]
+    set ys [lmap leaf $leaves {lindex $leaf 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double([$block getDefUnits])}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDefUnits])}]
+    set split [expr {$width + $height > $gated_trunk_span && [llength $leaves] >= 4}]
+    puts $trunk_report [format "%s,%s,%d,%.1f,%.1f,%d" [$gate getName] [$trunk_buffer getName] [llength $leaves] $width $height $split]
+    if {!$split} continue
+
+    regexp {x([0-9]+)} [[$trunk_buffer getMaster] getName] -> drive
+    set half_master ""
+    foreach name $tech(clock_buffers) {
+        if {[regexp {x([0-9]+)} $name -> size] && 2 * $size <= $drive} {
+            set half_master [$db findMaster $name]
+        }
+    }
+    if {$half_master eq ""} {
+        flow_fail "no clock buffer of half the drive of [[$trunk_buffer getMaster] getName]"
+    }
+    $trunk_buffer swapMaster $half_master
+    $gate swapMaster [$db findMaster [lindex $tech(clock_gates) end]]
+
+    set leaves [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $leaves]
+    set half [expr {[llength $leaves] / 2}]
+    set copy [odb::dbInst_create $block $half_master [$trunk_buffer getName]_split]
+    set copy_net [odb::dbNet_create $block [$trunk getName]_split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $gated
+    [$copy findITerm Y] connect $copy_net
+    foreach leaf [lrange $leaves $half end] {
+        set iterm [lindex $leaf 2]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    foreach {inst group} [list $trunk_buffer [lrange $leaves 0 [expr {$half - 1}]] $copy [lrange $leaves $half end]] {
+        place_at $inst [list [expr {round([mean [lmap leaf $group {lindex $leaf 0}]])}] \
+            [expr {round([mean [lmap leaf $group {lindex $leaf 1}]])}]]
+    }
+}
+close $trunk_report
+puts [exec cat $reports/gated_trunks.txt]
+estimate_parasitics -placement
 
 # macro branch
 # A driver in each pin channel takes the clock pins of the four gates of its macro pair, a driver
@@ -274,22 +346,51 @@ read_constraints $tech(margin,cts)
 set_propagated_clock [all_clocks]
 check_constraints $reports/cts_check_setup.rpt
 
+# scan chains in tree order
+# The chains are stitched again from the tree, with the arrivals of a global route priced from
+# the extraction rules. The placement estimate reads the registers behind the gated trunks up to
+# 24 ps early, so it would order their leaves wrongly.
+source [flow_file ESTIMATE_HOOK]
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/scan_restitch.tcl
+detailed_placement
+check_placement
+source $tech(layer_rc)
+
 # repair
-# Hold is repaired with 6 ps in hand, because hold inside a block reads a few ps worse in flat
-# timing at the top. The delay cells are barred from logic and freed for this step alone.
+# Setup is repaired on the placement estimate. Hold is repaired once, on the trial route below,
+# because the placement estimate disagrees with extraction at the gated trunks.
 estimate_parasitics -placement
 repair_design
+set cells_before [instance_names]
 repair_timing -setup -setup_margin 0
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] 1
-}
+set setup_hold_cells [name_hold_cells [new_hold_cells $cells_before] clock_setup]
+detailed_placement
+check_placement
+
+# trial global route
+# The placement estimate prices each clock net as a Steiner tree. The router carries the trunks
+# of the gated trees, which span a unit's registers, on M6 and M7 in long runs, and their
+# extracted wire delay came out up to 34 ps above the placement estimate, so that a tree which
+# passed there put its gated leaves 20 to 40 ps late after routing (runs r22 and r23). A global
+# route of the whole design, priced from the extraction rules, reads the arrivals within a few
+# ps of extraction. The port skew is judged on it, and hold is repaired on it with 6 ps in hand,
+# because hold inside a block reads a few ps worse in flat timing at the top. The delay cells are
+# barred from logic and freed for this step alone.
+source [flow_file ESTIMATE_HOOK]
+global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion
+estimate_parasitics -global_routing
+check_port_skew cts $reports/clock_arrivals_cts.csv $reports/port_skew_cts.txt 25
+set scan_links [report_scan_links $reports/scan_links.csv 6]
+
+set cells_before [instance_names]
 unset_dont_use $tech(hold_buffers)
 repair_timing -hold -hold_margin 6
 set_dont_use $tech(dont_use)
+set trial_hold_cells [name_hold_cells [new_hold_cells $cells_before] clock_trial]
 detailed_placement
 check_placement
-estimate_parasitics -placement
 
 # hold buffers on macro inputs
 set macro_hold_buffers [dict create]
@@ -310,26 +411,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-
-# trial global route
-# The placement estimate prices each clock net as a Steiner tree. The router carries the trunks
-# of the gated trees, which span a unit's registers, on M6 and M7 in long runs, and their
-# extracted wire delay came out up to 34 ps above the placement estimate, so that a tree which
-# passed there put its gated leaves 20 to 40 ps late after routing (runs r22 and r23). A global
-# route of the whole design, priced from the extraction rules, reads the arrivals within a few
-# ps of extraction. The port skew is judged on it, and hold is repaired on it once more.
-source [flow_file ESTIMATE_HOOK]
-global_route -congestion_iterations 100 -critical_nets_percentage 0 -allow_congestion
-estimate_parasitics -global_routing
-check_port_skew cts $reports/clock_arrivals_cts.csv $reports/port_skew_cts.txt 25
-
-set cells_before_trial [llength [$block getInsts]]
-unset_dont_use $tech(hold_buffers)
-repair_timing -hold -hold_margin 6
-set_dont_use $tech(dont_use)
-detailed_placement
-check_placement
-set trial_hold_cells [expr {[llength [$block getInsts]] - $cells_before_trial}]
 
 # The layer values are put back for the tables and the report, which read placement estimates.
 source $tech(layer_rc)
@@ -375,7 +456,9 @@ puts $summary [format "macro_pin_slew_tt_ps %.1f .. %.1f (%d pins)" \
 puts $summary "register_tree_delay_stages [llength $chain]"
 puts $summary "ring_clk_delay_stages $ring_stages"
 puts $summary "macro_hold_buffers [dict size $macro_hold_buffers]"
+puts $summary "hold_cells_setup_repair $setup_hold_cells"
 puts $summary "hold_cells_on_trial_route $trial_hold_cells"
+puts $summary $scan_links
 puts $summary [exec cat $reports/port_skew_cts.txt]
 foreach scene {ss ff} {
     with_output_to_variable setup {report_checks -path_delay max -scenes $scene -format end -group_path_count 1}

@@ -95,7 +95,10 @@ report_stage grt
 
 global_route -start_incremental
 repair_design
+set cells_before [instance_names]
 repair_timing -setup -setup_margin 0
+set setup_hold [new_hold_cells $cells_before]
+set cells_before [instance_names]
 # The delay cells are freed for hold repair, as in the clock stage. With plain buffers alone the
 # netlist with the register-file gates took 3,613 of them here, and one gcell edge in the band
 # between the macro rows ended a track over capacity.
@@ -104,10 +107,13 @@ source [flow_file REPAIR_HOOK]
 unset_dont_use $tech(hold_buffers)
 repair_timing -hold -hold_margin 6 {*}$route_hold_options
 set_dont_use $tech(dont_use)
+set route_hold [new_hold_cells $cells_before]
 detailed_placement
 file delete -force $congestion_report
 global_route -end_incremental -congestion_report_file $congestion_report
 check_overflow $congestion_report
+name_hold_cells $setup_hold route_setup
+name_hold_cells $route_hold route
 check_placement
 
 estimate_parasitics -global_routing

@@ -4,44 +4,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# The port that clocks a pin, traced back through buffers, inverters and clock gates.
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} {
-            return [[lindex $bterms 0] getName]
-        }
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq ""} {
-            return ""
-        }
-        set inst [$driver getInst]
-        set inputs {}
-        foreach pin [$inst getITerms] {
-            if {[$pin isInputSignal]} {
-                lappend inputs $pin
-            }
-        }
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            set net [[$inst findITerm CLK] getNet]
-        } elseif {[llength $inputs] == 1} {
-            set net [[lindex $inputs 0] getNet]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
-
 proc centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -162,6 +124,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set tie_net [$block findNet scan_tie_low]
 set lockup [$db findMaster $lockup_latch]
 set report [open $reports/scan_chains.txt w]
+set stitched [dict create]
 puts $report [format "%-6s %7s %7s %7s  %s" chain length clk ring "first / last"]
 dict for {chain flops} $chains {
     set port_in [$block findBTerm "scan_in\[$chain\]"]
@@ -186,6 +149,7 @@ dict for {chain flops} $chains {
         set ring_count [llength $ring_flops]
     }
 
+    dict set stitched $chain $flops
     foreach inst $flops {
         if {[$inst getMaster] eq $lockup} {
             set si [$inst findITerm D]
@@ -243,6 +207,7 @@ dict for {chain flops} $chains {
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $report
+write_scan_order $reports/scan_order.csv $stitched
 
 # scan_en tree
 # Leaves take consecutive flops of the chains, which stitching has already grouped by place,

@@ -49,6 +49,9 @@ set clock_leaf_sinks 32
 # of the B2 tree still spanned the four lanes, and its registers read 32.8 ps from the mean on the
 # clock stage's trial route. With 60 um between cells they read 24.8 ps.
 set clock_buffer_distance 60
+# Widest spread of a gated trunk's leaves (width plus height, in um) before the clock stage splits
+# the trunk in two. The B2 trunk spread 59 + 60 um and set the port skew on the trial route.
+set gated_trunk_span 100
 
 # taps
 set tap_distance 25
@@ -79,6 +82,13 @@ set sync_first_stage {\.first(\\?[\[$]|$)}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_band 10.8
+# Longest chain of release 1.3, which the tree order may not exceed
+set scan_chain_limit 1449
+# Farthest first or last flop of a chain from its scan port, in um. Each chain takes its part of
+# the tree order, and the stitch starts it at the leaf nearest scan_in and ends it at the leaf
+# nearest scan_out. Release 1.3's location order reached 241.6 um, and the tree order of the first
+# 1.4 layout 139.8 um.
+set scan_port_reach 150.0
 
 # port buffers
 set port_buffer_cell BUFx4_ASAP7_75t_L

@@ -180,5 +180,90 @@ proc check_macros {} {
     puts "macros: [expr {[llength $boxes] / 2}] legal"
 }
 
+# The port that clocks a pin, traced back through buffers, inverters and clock gates.
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} {
+            return [[lindex $bterms 0] getName]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal]} {
+                lappend inputs $pin
+            }
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[llength $inputs] == 1} {
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+# hold cells by stage
+# Each repair names its cells hold<n>. They are renamed hold_<stage>_<n> right after the repair,
+# so that the final netlist tells which stage put each one in.
+proc instance_names {} {
+    set names [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set names [$inst getName] 1
+    }
+    return $names
+}
+
+proc new_hold_cells {before} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[regexp {^hold[0-9]+$} $name] && ![dict exists $before $name]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc name_hold_cells {insts stage} {
+    foreach inst $insts {
+        set name hold_${stage}_[string range [$inst getName] 4 end]
+        if {![$inst rename $name]} {
+            flow_fail "hold cell [$inst getName] cannot take the name $name"
+        }
+    }
+    puts "hold cells: [llength $insts] named hold_${stage}_*"
+    return [llength $insts]
+}
+
+# scan chain records, one row for each element in shift order
+proc write_scan_order {file chains} {
+    set out [open $file w]
+    puts $out "chain,position,instance"
+    dict for {chain insts} $chains {
+        set position 0
+        foreach inst $insts {
+            puts $out "$chain,$position,[$inst getName]"
+            incr position
+        }
+    }
+    close $out
+}
+
 # tables of the stage's timing and wire R and C
 source $::env(FLOW_DIR)/stage_tables.tcl
