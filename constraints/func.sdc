@@ -122,6 +122,34 @@ set_max_delay 909 -ignore_clock_latency -from $entries -to [get_clocks clk]
 # No hold requirement on the entries, which are still for two clk cycles before they are read.
 set_false_path -hold -from $entries -to [get_clocks clk]
 
+# The FIFO's reset hand-shake. The clk side's hold crosses into a two-flop synchronizer of
+# ring_clk, and that synchronizer's output crosses back into one of clk. Each is a single bit
+# that stays put for at least two ring_clk cycles, bounded to one clk period.
+set fifo_hold [get_cells u_resets.fifo_hold*]
+set hold_sync [get_cells u_resets.u_hold_sync.first*]
+set fifo_held [get_cells u_resets.u_hold_sync.second*]
+set taken_sync [get_cells u_resets.u_taken_sync.first*]
+
+# Hold into the ring side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $fifo_hold -to $hold_sync
+# The hold has no hold-time requirement in the ring side's synchronizer.
+set_false_path -hold -from $fifo_hold -to $hold_sync
+
+# The ring side's answer into the clk side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $fifo_held -to $taken_sync
+# The answer has no hold-time requirement in the clk side's synchronizer.
+set_false_path -hold -from $fifo_held -to $taken_sync
+
+# COMMIT counts into the ring side. Gray-coded, and bounded to one clk period like the FIFO
+# pointers, so that a read over the ring never sees two bits of one step apart.
+set commit_gray [get_cells u_cfg.u_banks.g_state*commits_gray*]
+set commit_sync [get_cells u_cfg.u_commit_sync.first*]
+
+# Counts into the ring side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $commit_gray -to $commit_sync
+# The counts have no hold requirement in the ring side's synchronizer.
+set_false_path -hold -from $commit_gray -to $commit_sync
+
 # Lockup latch of chain 7, which exists once the chains are stitched. It passes scan data from
 # the last clk flop to the first ring_clk flop, which takes it only while scan_en is 1. The shift
 # mode times this path with both clocks in phase, so here it is only bounded, like scan_en.

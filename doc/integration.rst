@@ -30,8 +30,9 @@ Rasterizer
   The sustained rate of the specification holds only for such a stream. OPEN is a hint and the
   slice stays correct without it.
 - FLUSH must come between draws that use different surfaces, and after any other L2 client has
-  written a tile that the slice may hold. ``stat_flush_done`` pulses once every stored beat is
-  visible in L2.
+  written a tile that the slice may hold. A FLUSH stores a dirty held tile over whatever another
+  L2 client wrote to it, so another client may write a tile only after the FLUSH that ends the
+  slice's use of it. ``stat_flush_done`` pulses once every stored beat is visible in L2.
 - The status outputs ``stat_stall_hazard`` and ``stat_stall_tile`` are for performance counters.
   ``stat_idle`` is high when the slice holds no work.
 
@@ -40,9 +41,14 @@ Command processor
 
 The ring carries the slices in a chain. A packet addresses a slice by its ``hops`` field, the
 number of slices it passes before its target. The command processor must resend every write
-that returns without ``ack``, and after a reset of either domain it must resend every write since
-the bank's last COMMIT. The writes of one draw go to one bank and end with that bank's COMMIT.
-The next draw uses the other bank.
+that returns without ``ack``. The writes of one draw go to one bank and end with that bank's
+COMMIT. The next draw uses the other bank.
+
+Writes acknowledged but still in the ring FIFO are lost by either reset. After ``rst_n`` the
+command processor sends each bank's whole configuration again, then its COMMIT. After
+``ring_rst_n`` alone it reads COMMITS of both banks once the reset has ended, finds the last of
+its COMMITs that has been applied, and sends again, in their first order, every write that
+followed that COMMIT, later COMMITs included.
 
 L2
 ==

@@ -62,7 +62,7 @@ sampled or launched on the rising edge of ``clk``; the ring ports use ``ring_clk
      - out
      - 1
      - clk
-     - One-cycle pulse for each pixel quad that completes its write stage.
+     - One-cycle pulse for each QUAD word, with or without coverage, that passes the write stage.
    * - ``stat_flush_done``
      - out
      - 1
@@ -324,8 +324,9 @@ STENCIL_WMASK)``, where REPLACE gives the whole ``STENCIL_REF``. The new depth i
 Blend
 -----
 
-With ``BLEND_EN`` at 0 the new color is the fogged source. With ``BLEND_EN`` at 1 it is source-over
-on non-premultiplied colors, with ``s`` the fogged source and ``d`` the destination pixel::
+With ``BLEND_EN`` at 0 the new color is the fogged source. With ``BLEND_EN`` at 1 it is the
+fixed-function alpha blend of non-premultiplied colors, which is source-over wherever the
+destination is opaque, with ``s`` the fogged source and ``d`` the destination pixel::
 
     div255(t) = (t + 128 + ((t + 128) >> 8)) >> 8          for t >= 0
     div255(t) = -div255(-t)                                 for t < 0
@@ -423,12 +424,15 @@ demand and writes dirty tiles back to L2 when their slot is reused or flushed.
      - Never dropped. Any held copy of the tile is discarded without being stored, and the
        tile is filled with the bank's CLEAR_COLOR and CLEAR_DEPTH and marked dirty, so later quads
        see only the clear values. A store of the tile that is already under way completes, and the
-       cleared copy is stored after it.
+       cleared copy is stored after it. Before the store's first beat is sent, whether the old copy
+       is still stored is free, and L2 ends with the cleared copy either way.
    * - FLUSH
      - Stores every dirty slot to L2 and then empties both slots. ``stat_flush_done`` pulses once
        all these store beats have been sent and every request credit has come back. FLUSH must
        come between a draw and any later OPEN, OPEN_CLEAR or quad that uses a different SURFACE,
-       and after another L2 client has written a held tile.
+       and after another L2 client has written a held tile. A FLUSH stores a dirty held tile over
+       whatever another L2 client wrote to it, so another client may write a tile only after the
+       FLUSH that ends the slice's use of it.
    * - END_DRAW
      - Releases the quad's bank once it has passed the write stage (see `Configuration banks`_).
        Has no effect on tiles.
@@ -445,7 +449,8 @@ The slice holds one pending tile command. An OPEN or OPEN_CLEAR whose tile needs
 pending, and quads behind it go on. The pending command starts on a slot that is empty, or that
 holds a tile the pipeline has rendered into and moved away from. It does not evict a tile that
 was loaded and not yet rendered, unless the read stage is held behind the pending command, in
-which case it starts on the slot that the pipeline is not rendering into. A command that finds
+which case it starts on the slot that the pipeline is not rendering into. When the pipeline has
+rendered into neither slot since a FLUSH or reset, the command may start on either. A command that finds
 the pending place full waits at the read stage (``stat_stall_tile``). A FLUSH becomes pending the
 same way and blocks later tile commands until it is done.
 
@@ -544,7 +549,7 @@ high on both. The first word is the header, the second the data.
      - Meaning
    * - ``op``
      - 31:30
-     - 0 write, 1 read, 2 and 3 reserved (passed on unchanged)
+     - 0 write, 1 read, 2 and 3 reserved (passed on unchanged by every node, ``hops`` included)
    * - ``ack``
      - 29
      - Set by the node that performed the write or the read
@@ -562,10 +567,11 @@ high on both. The first word is the header, the second the data.
      - Passed on unchanged
 
 Each node passes every packet on to ``ring_out`` two ``ring_clk`` cycles after it arrives, in the
-same form, except as follows. A node that receives a packet with ``hops`` above 0 and ``ack`` at 0
-decrements ``hops``. A node that receives one with ``hops`` at 0 and ``ack`` at 0 is the target.
+same form, except as follows. A node that receives a read or write with ``hops`` above 0 and ``ack``
+at 0 decrements ``hops``. A node that receives one with ``hops`` at 0 and ``ack`` at 0 is the target.
 It performs a write if its FIFO has room and sets ``ack``, or passes the packet on unchanged if
-the FIFO is full, and the command processor sends it again. It performs a read at once from
+the FIFO is full, and the command processor sends it again. While a reset holds the ring FIFO,
+the node passes writes on without ``ack``, as with a full FIFO. It performs a read at once from
 its ring-side copy of the registers, replaces the data word with the value and sets ``ack``.
 Packets with ``ack`` set pass unchanged.
 
@@ -573,7 +579,10 @@ A read returns the last value that the node accepted for that register and bank,
 it has been applied yet, or 0 for a register never written since ``ring_rst_n``. Register 0x40
 reads the number of writes waiting in the FIFO (0 to 4) in bits 2:0, and reads 0 once every
 accepted write has been applied, so a command processor that reads 0 after a COMMIT knows that
-the COMMIT was applied. The ring FIFO holds four writes.
+the COMMIT was applied. Register 0x41 (COMMITS) reads the number of COMMITs applied to the
+header's bank since ``rst_n``, modulo 8. The node takes it from the ``clk`` domain through a
+two-flop synchronizer, so a read shows the count of at most two ``ring_clk`` cycles before, and
+it keeps its value through ``ring_rst_n``. The ring FIFO holds four writes.
 
 Registers
 ---------
@@ -627,8 +636,11 @@ header. Reset values are zero unless given. Bits not listed read as written and 
    * - 0x40
      - FIFO_LEVEL
      - read only, writes waiting in the FIFO
+   * - 0x41
+     - COMMITS
+     - read only, 2:0, COMMITs applied to the bank since ``rst_n``, modulo 8
 
-A write to an address not listed, or to FIFO_LEVEL, is accepted, acknowledged, passes through
+A write to an address not listed, or to FIFO_LEVEL or COMMITS, is accepted, acknowledged, passes through
 the FIFO like any write and has no effect. A read of an address not listed, or of COMMIT,
 returns 0. The registers reset to these words: CTRL 0x00000EF0, ALPHA 0x003F0000, STENCIL
 0x07000000, RANGE0 to RANGE8 0x00008000, all others 0. Writes are
@@ -640,7 +652,14 @@ Resets
 
 Each reset pin is taken through two flops of its own clock, so a reset acts from the second
 rising edge after the pin falls and ends at the second rising edge after it rises. The clock
-must run while the pin is low.
+must run while the pin is low, and the pin must stay low for at least four cycles of its own
+clock.
+
+Either pin also resets both sides of the ring FIFO. The ``clk`` side holds that reset until the
+``ring_clk`` side has taken it and shown so back through a synchronizer, because a ``rst_n``
+pulse of four ``clk`` cycles can fall between two ``ring_clk`` edges. The FIFO therefore empties
+on both sides for every pulse of the minimum width, at any phase of ``ring_clk``, and the node
+takes writes again at the latest from the fourth rising edge of ``ring_clk`` after the pin rises.
 
 .. list-table::
    :header-rows: 1
@@ -654,18 +673,23 @@ must run while the pin is low.
        falls until the reset ends inside, ``quad_ready``, ``l2_req_valid``, ``l2_rsp_credit`` and
        all ``stat_`` outputs are 0,
        and ``l2_rsp_valid`` and ``l2_req_credit`` are ignored. The L2 ends of both links must be
-       reset with ``rst_n`` (integration rule). The ring FIFO is emptied on both sides. The ring
-       node's copies of the registers keep their values, so the command processor rewrites the
-       configuration after this reset.
+       reset with ``rst_n`` (integration rule). ``quad_ready`` is 0 in the first cycle after the
+       reset ends and can rise at the next edge. The ring FIFO is emptied on both sides and
+       COMMITS reads 0 for both banks. The ring node's copies of the registers keep their values,
+       so the command processor rewrites the configuration after this reset.
    * - ``ring_rst_n``
      - The ring node and its register copies are cleared and the ring FIFO is emptied on both
        sides. From the third rising edge of ``ring_clk`` after the pin falls until the reset ends
-       inside, ``ring_out_valid`` is 0 and ring words are ignored. The ``clk`` domain goes on with the values already applied.
+       inside, ``ring_out_valid`` is 0 and ring words are ignored. The ``clk`` domain goes on
+       with the values already applied, and COMMITS keeps its counts.
 
-Writes acknowledged but still in the FIFO are lost by either reset. After ``rst_n`` the command
-processor sends the whole configuration again. After ``ring_rst_n`` alone it sends again every
-write since the last COMMIT that it knows was applied. A bank that was COMMITTED stays so, and its
-draw must still end with END_DRAW before the bank takes writes.
+Writes acknowledged but still in the ring FIFO are lost by either reset. After ``rst_n`` the
+command processor sends each bank's whole configuration again, then its COMMIT. After
+``ring_rst_n`` alone it reads COMMITS of both banks once the reset has ended, finds the last of
+its COMMITs that has been applied, and sends again, in their first order, every write that
+followed that COMMIT, later COMMITs included. At most four acknowledged COMMITs can be lost, so
+the counts modulo 8 identify that COMMIT. A bank that was COMMITTED stays so, and its draw must
+still end with END_DRAW before the bank takes writes.
 
 Sustained rate
 ==============
@@ -674,8 +698,9 @@ The sustained rate is the number of quads accepted per clock, as a percent of th
 quad per clock (one per two clocks with ``LANES = 2``), from the first word accepted after the
 first pixel quad has retired to the last word of the stream. Commands take a word each and are
 not counted. The window leaves out only the cold start, the first tile's load, which no stream
-can hide. On a conflict-free stream with OPEN one tile ahead, an L2 latency of 32 clocks and
-request credits back after 2 clocks, it must reach 95% both with two layers per tile visit (the
+can hide. On a conflict-free stream with OPEN one tile ahead, an L2 latency of 32 clocks (the first beat
+of a load is sampled 32 rising edges of ``clk`` after its request) and request credits back after
+2 clocks, it must reach 95% both with two layers per tile visit (the
 sustained workload) and with one. The rate over the whole stream is reported beside each
 figure.
 

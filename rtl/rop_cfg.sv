@@ -29,6 +29,8 @@ module rop_cfg (
   logic head_valid;
   cfg_write_t head;
   logic pop;
+  logic [1:0][2:0] commit_gray;
+  logic [1:0][2:0] commit_gray_synced;
 
   rop_ring_node u_node (
     .clk(ring_clk),
@@ -41,7 +43,19 @@ module rop_cfg (
     .push(push),
     .push_entry(push_entry),
     .push_room(push_room),
-    .fifo_level(fifo_level)
+    .fifo_level(fifo_level),
+    .commit_gray(commit_gray_synced)
+  );
+
+  // COMMIT counts into the ring side. They are not reset there, so that a read in the first
+  // cycle after ring_rst_n already returns the clk side's count.
+  rop_sync #(
+    .W(6)
+  ) u_commit_sync (
+    .clk(ring_clk),
+    .rst(1'b0),
+    .d(commit_gray),
+    .q(commit_gray_synced)
   );
 
   rop_cfg_fifo u_fifo (
@@ -72,7 +86,8 @@ module rop_cfg (
     .end_draw_done_bank(end_draw_done_bank),
     .cfg0(cfg0),
     .cfg1(cfg1),
-    .bank_committed(bank_committed)
+    .bank_committed(bank_committed),
+    .commit_gray(commit_gray)
   );
 
 endmodule

@@ -15,7 +15,8 @@ module rop_cfg_banks (
   input  logic                  end_draw_done_bank,
   output rop_pkg::bank_cfg_t    cfg0,
   output rop_pkg::bank_cfg_t    cfg1,
-  output logic [1:0]            bank_committed
+  output logic [1:0]            bank_committed,
+  output logic [1:0][2:0]       commit_gray
 );
 
   import rop_pkg::RANGE_COUNT;
@@ -98,6 +99,22 @@ module rop_cfg_banks (
         endcase
       end
     end
+
+    // COMMITs applied since rst, Gray-coded for the ring side's synchronizer
+    logic [2:0] commits;
+    logic [2:0] commits_gray;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        commits <= '0;
+        commits_gray <= '0;
+      end else if (commit) begin
+        commits <= commits + 3'd1;
+        commits_gray <= (commits + 3'd1) ^ ((commits + 3'd1) >> 1);
+      end
+    end
+
+    assign commit_gray[b] = commits_gray;
 
     // bank_committed is decoded straight from the state, because IN relies on it falling in
     // the cycle after the end_draw_enter pulse

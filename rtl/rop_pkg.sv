@@ -43,6 +43,7 @@ package rop_pkg;
   localparam logic [7:0] REG_RANGE0 = 8'h10;
   localparam logic [7:0] REG_COMMIT = 8'h3F;
   localparam logic [7:0] REG_FIFO_LEVEL = 8'h40;
+  localparam logic [7:0] REG_COMMITS = 8'h41;
 
   // tile buffer and links
   localparam int TILE_W = 12;

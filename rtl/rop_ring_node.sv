@@ -15,9 +15,11 @@ module rop_ring_node (
   output logic                  push,
   output rop_pkg::cfg_write_t   push_entry,
   input  logic                  push_room,
-  input  logic [2:0]            fifo_level
+  input  logic [2:0]            fifo_level,
+  input  logic [1:0][2:0]       commit_gray
 );
 
+  import rop_pkg::REG_COMMITS;
   import rop_pkg::REG_FIFO_LEVEL;
   import rop_pkg::RING_OP_READ;
   import rop_pkg::RING_OP_WRITE;
@@ -89,15 +91,22 @@ module rop_ring_node (
   logic [4:0] header_index;
   logic [31:0] copy [2][COPIES];
   logic [31:0] read_value;
+  logic [2:0] header_commits;
 
   assign header_listed = (header_address[7:5] == 3'd0) && (header_address[3:0] <= 4'd8);
   assign header_index = header_address[4] ? 5'd9 + {1'b0, header_address[3:0]} : {1'b0, header_address[3:0]};
+
+  assign header_commits = {commit_gray[header_bank][2],
+                           ^commit_gray[header_bank][2:1],
+                           ^commit_gray[header_bank]};
 
   always_comb begin
     if (header_listed) begin
       read_value = copy[header_bank][header_index];
     end else if (header_address == REG_FIFO_LEVEL) begin
       read_value = {29'd0, fifo_level};
+    end else if (header_address == REG_COMMITS) begin
+      read_value = {29'd0, header_commits};
     end else begin
       read_value = 32'd0;
     end

@@ -46,6 +46,17 @@ from = ["u_cfg.u_fifo.read_gray", "u_cfg.u_fifo.write_gray"]
 reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg.u_banks.g_state[*].commits_gray"]
+reason = "Gray-coded count of each bank's applied COMMITs, into a two-flop synchronizer of the ring side, read there over the ring"
+
+# FIFO reset hand-shake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.fifo_hold", "u_resets.u_hold_sync.second"]
+reason = "the clk side's hold of the FIFO reset into a two-flop synchronizer of ring_clk, and that synchronizer's output back into one of clk, which ends the hold"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg.u_fifo.g_entry[*].value"]
 reason = "FIFO words, read only once the synchronized write pointer shows them written"
@@ -55,7 +66,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into two-flop synchronizers of its own domain and of the FIFO's two sides"
+reason = "asynchronous reset pins, each into two-flop synchronizers of its own domain and of the FIFO's two sides; the FIFO's clk side holds its reset until the ring_clk side has taken it, which the hand-shake entry above covers"
 
 # The workload run gives the activity, over its sustained window, and the GPU's bumps feed the
 # grid (written by scripts/bumps.py from the final layout)
