@@ -194,9 +194,10 @@ follows in the next clock waits for the next COMMIT instead of running with the 
 Clocks, resets and test
 =======================
 
-``clk`` runs at 909 ps and ``ring_clk`` at 4 ns, asynchronous to each other. The only crossings
-are the ring FIFO (Gray pointers into each side's synchronizers, data words read only once the
-synchronized pointer shows them) and the resets.
+``clk`` runs at 909 ps and ``ring_clk`` at 4 ns, asynchronous to each other. The crossings are
+the ring FIFO (Gray pointers into each side's synchronizers, data words read only once the
+synchronized pointer shows them), the Gray-coded COMMIT counts that the ring side reads as
+COMMITS, and the resets.
 
 Every functional flop is a scan flop with a synchronous reset. ASAP7 has no scan flop with an
 asynchronous reset, so each reset pin drives a two-flop synchronizer of its own domain behind
@@ -205,9 +206,23 @@ input. Assertion is synchronized as well as release, two clocks late, so the raw
 nothing but the synchronizer and the clock must run during reset. An asynchronous assertion
 would reach every clock-gate enable and register input through the synchronizer's clear, a
 crossing with no synchronizer of its own. In test mode the synchronizer is bypassed so that scan
-controls the reset. The ring FIFO's two sides are
-reset from the AND of both reset pins, each through a synchronizer of its own side, so either
-reset empties the FIFO on both sides.
+controls the reset.
+
+The ring FIFO's two sides are reset from the AND of both reset pins, so either reset empties the
+FIFO on both sides. Since each synchronizer samples the assertion too, a ``rst_n`` pulse of the
+minimum four ``clk`` cycles (3.6 ns) can fall between two ``ring_clk`` edges, and the write side
+alone would miss it. The ``clk`` side therefore holds the FIFO's reset until the ``ring_clk``
+side has taken it through a synchronizer and shown so back through another. The read side then
+never runs against an unreset write pointer, and the write side is released only after the read
+side, with both pointers at zero. The hold costs a few ``ring_clk`` cycles after a short pulse
+before the node takes writes again.
+
+After ``ring_rst_n`` alone the command processor must resend what the FIFO lost, but the reset
+also clears FIFO_LEVEL, so it cannot tell a COMMIT that was applied from one lost in the FIFO. The
+banks therefore count their applied COMMITs, three bits each, and the ring side reads the counts
+through a Gray-coded synchronizer that ``ring_rst_n`` does not clear (register COMMITS). At most
+four acknowledged COMMITs can be lost, so the command processor finds the last applied one from
+the counts and resends every write after it, and each draw's COMMIT is applied exactly once.
 
 Full scan uses eight chains of about equal length. The ``ring_clk`` flops sit at the end of chain
 7 behind a lockup latch. In ``shift`` both clocks run at 10 ns with the same phase, ``scan_en``
