@@ -222,8 +222,8 @@ def tile_visits(build, visits, layers, raster=False):
 
 # cases
 
-def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE | FLAG_LOAD_ORDER, raster=False):
-    build = CaseBuilder(seed, flags=flags)
+def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE | FLAG_LOAD_ORDER, raster=False, latency=32):
+    build = CaseBuilder(seed, latency=latency, flags=flags)
     surface = 0x45
     tiles = [tile_at(10 + k % 4, 3 + k // 4) for k in range(tile_count)]
     split = (tile_count + 1) // 2
@@ -243,13 +243,22 @@ def case_workload(layers=2, tile_count=5, seed=101, flags=FLAG_RATE | FLAG_LOAD_
     return build.finish()
 
 
-def case_one_layer():
-    return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER | FLAG_LOAD_ORDER)
+# Sixty visits fill the L2 model's 16,384 beats and stay under the bench's 64 listed loads.
+# The L2 model drives the first beat of a load at the edge that its latency counts to, and the
+# slice samples it one edge later, so a latency of 31 puts the first beat 32 edges after the
+# request, as the one-layer rate is specified.
+ONE_LAYER_TILES = 60
+ONE_LAYER_LATENCY = 31
+
+
+def case_one_layer(raster=False):
+    return case_workload(layers=1, tile_count=ONE_LAYER_TILES, seed=102,
+                         flags=FLAG_RATE | FLAG_ONE_LAYER | FLAG_LOAD_ORDER, raster=raster,
+                         latency=ONE_LAYER_LATENCY)
 
 
 def case_one_layer_raster():
-    return case_workload(layers=1, tile_count=8, seed=102, flags=FLAG_RATE | FLAG_ONE_LAYER | FLAG_LOAD_ORDER,
-                         raster=True)
+    return case_one_layer(raster=True)
 
 
 def case_conflict():
