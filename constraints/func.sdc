@@ -123,11 +123,11 @@ set_max_delay 909 -ignore_clock_latency -from $entries -to [get_clocks clk]
 set_false_path -hold -from $entries -to [get_clocks clk]
 
 # The FIFO's reset hand-shake. The clk side's hold crosses into a two-flop synchronizer of
-# ring_clk, and that synchronizer's output crosses back into one of clk. Each is a single bit
-# that stays put for at least two ring_clk cycles, bounded to one clk period.
+# ring_clk, and the ring side's answer crosses back into one of clk. Each is a single bit that
+# stays put for at least two ring_clk cycles, bounded to one clk period.
 set fifo_hold [get_cells u_resets.fifo_hold*]
 set hold_sync [get_cells u_resets.u_hold_sync.first*]
-set fifo_held [get_cells u_resets.u_hold_sync.second*]
+set fifo_held [get_cells u_resets.fifo_wr_cleared*]
 set taken_sync [get_cells u_resets.u_taken_sync.first*]
 
 # Hold into the ring side, one clk period.

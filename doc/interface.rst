@@ -658,8 +658,9 @@ clock.
 Either pin also resets both sides of the ring FIFO. The ``clk`` side holds that reset until the
 ``ring_clk`` side has taken it and shown so back through a synchronizer, because a ``rst_n``
 pulse of four ``clk`` cycles can fall between two ``ring_clk`` edges. The FIFO therefore empties
-on both sides for every pulse of the minimum width, at any phase of ``ring_clk``, and the node
-takes writes again at the latest from the fourth rising edge of ``ring_clk`` after the pin rises.
+on both sides for every pulse of the minimum width, at any phase of ``ring_clk``. The node takes
+writes again at the latest from the sixth rising edge of ``ring_clk`` after the pin falls or the
+third after it rises, whichever is later.
 
 .. list-table::
    :header-rows: 1

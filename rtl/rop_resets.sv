@@ -70,11 +70,18 @@ module rop_resets (
 
   assign fifo_wr_rst = scan_mode ? ~fifo_rst_n : (fifo_pin_rst | fifo_held);
 
-  // the ring_clk side's hold, back into clk
+  // The answer goes back only from the edge after the hold arrived, once that edge has cleared
+  // the write pointer, or the read side could restart against the old one.
+  logic fifo_wr_cleared;
+
+  always_ff @(posedge ring_clk) begin
+    fifo_wr_cleared <= fifo_held;
+  end
+
   rop_sync u_taken_sync (
     .clk(clk),
     .rst(1'b0),
-    .d(fifo_held),
+    .d(fifo_wr_cleared),
     .q(fifo_taken)
   );
 

@@ -89,8 +89,8 @@ reason = "Gray-coded count of each bank's applied COMMITs, into a two-flop synch
 # FIFO reset hand-shake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resets.fifo_hold", "u_resets.u_hold_sync.second"]
-reason = "the clk side's hold of the FIFO reset into a two-flop synchronizer of ring_clk, and that synchronizer's output back into one of clk, which ends the hold"
+from = ["u_resets.fifo_hold", "u_resets.fifo_wr_cleared"]
+reason = "the clk side's hold of the FIFO reset into a two-flop synchronizer of ring_clk, and the ring side's answer, registered once the hold has cleared its write pointer, back into one of clk, which ends the hold"
 
 [[crossing]]
 scheme = "qualified"
