@@ -3,7 +3,7 @@
 // render slot never stalls RD. OPEN, OPEN_CLEAR, FLUSH and the implicit open of a quad wait
 // in the pending place until the engine is idle and a slot can be reused, and then become
 // an engine job on that slot. A plain OPEN can take the pending place from IN already, ahead
-// of the quads before it, so that its early load leaves ten clocks sooner.
+// of the quads before it, and its early load is offered to the engine in that same cycle.
 module rop_tile_ctrl
   import rop_pkg::*;
 (
@@ -150,9 +150,11 @@ module rop_tile_ctrl
   // stream order. The OPEN then finds its tile pending or held at RD and has no effect there.
   logic in_hit;
   logic take_early;
+  logic [6:0] in_surface;
 
   assign in_hit = (slot_held[0] & (slot_tag[0] == in_tile)) | (slot_held[1] & (slot_tag[1] == in_tile));
   assign take_early = in_open & ~commands_ahead & ~pend_valid & ~in_hit & ~implicit_open;
+  assign in_surface = in_bank ? cfg1.surface : cfg0.surface;
 
   // RD is held behind the pending command, so it must start even on a tile not rendered yet
   logic rd_behind;
@@ -234,13 +236,19 @@ module rop_tile_ctrl
   end
 
   // early load of the pending OPEN
+  // An OPEN taken at IN offers its load in the same cycle, one clock before the pending place
+  // holds it. With OPEN one tile ahead this load decides when the next tile but one is READY.
   logic pend_held;
+  logic pend_early_load;
+  logic in_early_load;
 
   assign pend_held = (slot_held[0] & (slot_tag[0] == pend_tile)) | (slot_held[1] & (slot_tag[1] == pend_tile));
-  assign early_load = pend_valid & (pend_kind == PEND_OPEN) & ~pend_load_sent & ~pend_held
-                    & ~(store_running & (store_tile == pend_tile));
-  assign early_tile = pend_tile;
-  assign early_surface = pend_surface;
+  assign pend_early_load = pend_valid & (pend_kind == PEND_OPEN) & ~pend_load_sent & ~pend_held
+                         & ~(store_running & (store_tile == pend_tile));
+  assign in_early_load = take_early & ~(store_running & (store_tile == in_tile));
+  assign early_load = pend_early_load | in_early_load;
+  assign early_tile = pend_valid ? pend_tile : in_tile;
+  assign early_surface = pend_valid ? pend_surface : in_surface;
 
   // pending place
   always_ff @(posedge clk) begin
@@ -259,7 +267,7 @@ module rop_tile_ctrl
       end else if (take_open | take_early) begin
         pend_valid <= 1'b1;
         pend_kind <= PEND_OPEN;
-        pend_load_sent <= 1'b0;
+        pend_load_sent <= early_load_taken;
         pend_tile_valid <= 1'b1;
       end else if (take_clear) begin
         pend_valid <= 1'b1;
@@ -283,7 +291,7 @@ module rop_tile_ctrl
       pend_clear <= rd_clear;
     end else if (take_early) begin
       pend_tile <= in_tile;
-      pend_surface <= in_bank ? cfg1.surface : cfg0.surface;
+      pend_surface <= in_surface;
     end
   end
 
@@ -370,6 +378,8 @@ module rop_tile_ctrl
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    take_early |-> ~(take_open | take_clear | take_flush))
     else $error("rop_tile_ctrl: OPEN taken at IN and at RD in one cycle");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) ~(pend_early_load & in_early_load))
+    else $error("rop_tile_ctrl: two early loads offered in one cycle");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) hit != 2'b11)
     else $error("rop_tile_ctrl: one tile held in both slots");
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
