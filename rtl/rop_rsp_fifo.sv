@@ -6,7 +6,7 @@ module rop_rsp_fifo (
   input  logic         push,
   input  logic [255:0] push_data,
   input  logic         pop,
-  output logic         not_empty,
+  output logic         beat_ready,
   output logic         empty,
   output logic [255:0] pop_data
 );
@@ -19,7 +19,10 @@ module rop_rsp_fifo (
   logic [3:0] count;
   logic [255:0] entry [DEPTH];
 
-  assign not_empty = count != 4'd0;
+  // A beat can be popped in the cycle in which it arrives. It lands in its entry at that edge,
+  // and the index registered with the pop reads it in the next cycle, when it is written into
+  // the tile buffer, so each load beat reaches its slot one clock sooner.
+  assign beat_ready = count != 4'd0 || push;
   assign empty = count == 4'd0;
 
   // pointers
@@ -71,7 +74,7 @@ module rop_rsp_fifo (
   // four-state simulation, before the reset synchronizer has filled).
   assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count != 4'(DEPTH))
     else $error("rop_rsp_fifo: load beat with the FIFO full");
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> count != 4'd0)
-    else $error("rop_rsp_fifo: pop from an empty FIFO");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pop |-> count != 4'd0 || push)
+    else $error("rop_rsp_fifo: pop with no beat held or arriving");
 
 endmodule

@@ -71,7 +71,7 @@ module rop_tiles (
 
   logic fifo_push;
   logic fifo_pop;
-  logic fifo_not_empty;
+  logic fifo_beat_ready;
   logic fifo_empty;
   logic [255:0] fifo_data;
 
@@ -154,7 +154,7 @@ module rop_tiles (
     .eng_wdepth(eng_wdepth),
     .eng_waddr(eng_waddr),
     .eng_wdata(eng_wdata),
-    .fifo_not_empty(fifo_not_empty),
+    .fifo_beat_ready(fifo_beat_ready),
     .fifo_data(fifo_data),
     .fifo_pop(fifo_pop),
     .l2_req_valid(l2_req_valid),
@@ -175,7 +175,7 @@ module rop_tiles (
     .push(fifo_push),
     .push_data(l2_rsp_data),
     .pop(fifo_pop),
-    .not_empty(fifo_not_empty),
+    .beat_ready(fifo_beat_ready),
     .empty(fifo_empty),
     .pop_data(fifo_data)
   );

@@ -50,7 +50,7 @@ module rop_xfer
   output logic [255:0] eng_wdata,
 
   // response FIFO
-  input  logic         fifo_not_empty,
+  input  logic         fifo_beat_ready,
   input  logic [255:0] fifo_data,
   output logic         fifo_pop,
 
@@ -120,7 +120,7 @@ module rop_xfer
 
   assign fill_allowed = job_active & job_owned & ~fill_pointer[8]
                       & (~job_store | (fill_pointer < store_pointer));
-  assign write_load = fill_allowed & (job_fill == FILL_LOAD) & job_load_sent & fifo_not_empty;
+  assign write_load = fill_allowed & (job_fill == FILL_LOAD) & job_load_sent & fifo_beat_ready;
   assign write_clear = fill_allowed & (job_fill == FILL_CLEAR);
   assign write = write_load | write_clear;
   assign fifo_pop = write_load;
