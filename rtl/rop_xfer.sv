@@ -3,7 +3,8 @@
 // fills the slot with the new tile from L2 load beats or from the clear values. Fill beats
 // are written only behind the store's read pointer, so the store always reads the old words.
 // Load requests go out ahead of store beats, including the load that tile control asks for
-// on behalf of the pending OPEN.
+// on behalf of the pending OPEN, and a load in the request pipeline passes the store beat in
+// front of it.
 module rop_xfer
   import rop_pkg::*;
 (
@@ -241,8 +242,14 @@ module rop_xfer
   logic [26:0] data_addr;
   logic [26:0] issue_addr;
   logic req_valid_q;
+  logic pass;
 
   assign l2_req_valid = req_valid_q & ~rst;
+
+  // A load at the read stage takes the link ahead of the store beat at the data stage, which
+  // waits one cycle. A load reads no macro, so that beat's word stays on the macro outputs. Only
+  // while this job's store runs, so the beat is never of a tile that the load asks for.
+  assign pass = read_valid & read_load & data_valid & ~data_load & store_running;
 
   always_comb begin
     if (issue_store) begin
@@ -261,7 +268,7 @@ module rop_xfer
       req_valid_q <= 1'b0;
     end else begin
       read_valid <= issue;
-      data_valid <= read_valid;
+      data_valid <= read_valid | pass;
       req_valid_q <= data_valid;
     end
   end
@@ -276,11 +283,11 @@ module rop_xfer
       if (issue) begin
         read_load <= ~issue_store;
       end
-      if (read_valid) begin
+      if (read_valid & ~pass) begin
         data_load <= read_load;
       end
       if (data_valid) begin
-        l2_req_load <= data_load;
+        l2_req_load <= data_load | pass;
       end
     end
   end
@@ -289,11 +296,11 @@ module rop_xfer
     if (issue) begin
       read_addr <= issue_addr;
     end
-    if (read_valid) begin
+    if (read_valid & ~pass) begin
       data_addr <= read_addr;
     end
     if (data_valid) begin
-      l2_req_addr <= data_addr;
+      l2_req_addr <= pass ? read_addr : data_addr;
     end
   end
 
@@ -307,7 +314,7 @@ module rop_xfer
   );
 
   always_ff @(posedge data_clk) begin
-    l2_req_data <= data_load ? '0 : eng_rdata;
+    l2_req_data <= (data_load | pass) ? '0 : eng_rdata;
   end
 
   // link and port rules
@@ -335,5 +342,7 @@ module rop_xfer
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    issue_job_load |-> ~(job_store & ~store_pointer[8] & job_store_tile == job_fill_tile))
     else $error("rop_xfer: load requested while the same tile is being stored");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pass |-> read_addr[26:8] != data_addr[26:8])
+    else $error("rop_xfer: load passed a store beat of its own tile");
 
 endmodule
