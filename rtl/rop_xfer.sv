@@ -248,8 +248,13 @@ module rop_xfer
 
   // A load at the read stage takes the link ahead of the store beat at the data stage, which
   // waits one cycle. A load reads no macro, so that beat's word stays on the macro outputs. Only
-  // while this job's store runs, so the beat is never of a tile that the load asks for.
-  assign pass = read_valid & read_load & data_valid & ~data_load & store_running;
+  // while this job's store runs, so the beat is never of a tile that the load asks for. The
+  // choice is registered when the load is issued, so the stage enables come from a flop.
+  logic issue_load;
+  logic pass_next;
+
+  assign issue_load = issue & ~issue_store;
+  assign pass_next = issue_load & store_running & (pass | (read_valid & ~read_load));
 
   always_comb begin
     if (issue_store) begin
@@ -266,7 +271,9 @@ module rop_xfer
       read_valid <= 1'b0;
       data_valid <= 1'b0;
       req_valid_q <= 1'b0;
+      pass <= 1'b0;
     end else begin
+      pass <= pass_next;
       read_valid <= issue;
       data_valid <= read_valid | pass;
       req_valid_q <= data_valid;
@@ -281,7 +288,7 @@ module rop_xfer
       l2_req_load <= 1'b0;
     end else begin
       if (issue) begin
-        read_load <= ~issue_store;
+        read_load <= issue_load;
       end
       if (read_valid & ~pass) begin
         data_load <= read_load;
@@ -342,6 +349,9 @@ module rop_xfer
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    issue_job_load |-> ~(job_store & ~store_pointer[8] & job_store_tile == job_fill_tile))
     else $error("rop_xfer: load requested while the same tile is being stored");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   pass == (read_valid & read_load & data_valid & ~data_load & store_running))
+    else $error("rop_xfer: registered pass out of step with the request pipeline");
   assert property (@(posedge clk) disable iff (rst !== 1'b0) pass |-> read_addr[26:8] != data_addr[26:8])
     else $error("rop_xfer: load passed a store beat of its own tile");
 
