@@ -129,13 +129,22 @@ running transfer.
 
 A plain OPEN can take the pending place while it is still in IN, ten clocks before it reaches
 RD, when the place is empty, its tile is held nowhere and no other tile command is in F1 to RD.
-Tile commands then still take effect in stream order, and the OPEN passes RD as a no-op. The load
-of a pending OPEN is requested as soon as its tile is held nowhere and not being stored, ahead of
-the store beats of the slot that it will reuse. Its data waits in L2 and in the
-eight-entry response buffer, held back by the response credits, until the store has passed. A
-tile change then costs the store time of about 256 clocks, which overlaps the next tile's
-rendering, plus a handover of a few clocks. A load of the tile that is being stored is requested
-after its last store beat, so it always sees the stored data.
+Tile commands then still take effect in stream order, and the OPEN passes RD as a no-op. Its load
+is offered to the engine in the same clock. The load of a pending OPEN is requested as soon as its
+tile is held nowhere and not being stored, ahead of the store beats of the slot that it will
+reuse. Its data waits in L2 and in the eight-entry response buffer, held back by the response
+credits, until the store has passed. A tile change then costs the store time of about 256
+clocks, which overlaps the next tile's rendering, plus a handover of a few clocks. A load of the
+tile that is being stored is requested after its last store beat, so it always sees the stored
+data.
+
+Requests pass a choice stage, the macro read, the read data and the link register. A load needs
+no macro read, so a load at the read stage takes the link ahead of the store beat at the data
+stage, and that beat waits a clock on the macro outputs, which no read disturbs while a load
+holds the read stage. We allow this only while the job's store runs. An early load is never of
+the tile being stored, so no load passes a beat of its own tile. A load beat can be written into
+the slot in the clock in which it arrives. It still lands in its buffer entry, and the write
+reads it from there in the next clock.
 
 Sustained rate
 --------------
@@ -147,37 +156,70 @@ cost only, about 256 / (256 + handover). With two layers (512 quads) the engine 
 time it needs. The goal is 95% of the peak quad rate for both, with OPEN one tile ahead and an
 L2 latency of 32 clocks.
 
-The one-layer case is the hard one. With OPEN one tile ahead, the OPEN of tile n+2 follows the
-last quad of tile n, and its load goes into the slot of tile n, behind that tile's store. When
-the OPEN was taken at RD, the load request left only as tile n+1 swapped in, so the load ended
-about one L2 latency after the store, and the first quad of tile n+2 waited for it. That tile's
-wait let the next OPEN's request leave early, so every other tile waited about 35 clocks and the
-others about 5, which gave 94.1% of peak. Taking the OPEN at IN sends the request ten clocks
-sooner. The clock-level model of the handover (``model/handover_rate.py``) compared three ways
-before the RTL changed:
+The one-layer case is the hard one. With OPEN one tile ahead, the OPEN of tile n+2 reaches IN
+just after the last quad of tile n. Its tile's first quad reaches RD 268 clocks later, after the
+256 quads of tile n+1, the OPEN of tile n+3 and the ten stages from IN to RD. In that time the
+load request must reach L2, the first beat comes back 32 clocks later, the 256 beats take a clock
+each, and the slot turns READY after the last write. Before the changes below this chain took
+294 clocks: one to take the OPEN into the pending place, three in the request pipeline, the 32 of
+L2, 255 more beats, two to write the last beat and one to turn READY. The store of tile n was
+never in the way, because the first load beat arrived about 17 clocks after the store had begun.
+
+A tile that waits for its load holds the words behind it, so the OPEN of the tile after next
+gets the same lead back. The waits of two visits in a row therefore add up to the 26 clocks that
+the chain overruns. They settled at 21 and 5 in turn, 5 being what the store costs a visit on
+its own, so a long stream lost 13 clocks a visit and ran at 94.9% of peak.
+
+Three changes take three clocks out of the chain, each described above: the load of an OPEN
+taken at IN is issued in that clock, a load passes the store beat ahead of it, and a beat is
+written in the clock it arrives. The chain is now 291 clocks, the waits settle at 18 and 5, and
+the rate is 95.4%. With two lanes a visit takes 512 clocks and the load is hidden either way.
 
 .. list-table::
    :header-rows: 1
 
    * - Handover
-     - One layer, model
-     - Note
+     - One layer, 4 lanes
+     - Two layers, 4 lanes
+     - One layer, 2 lanes
    * - OPEN taken at RD
-     - 94.1%
-     - the bench measured 94.2% (quads only)
-   * - OPEN taken at IN
-     - 95.4%
-     - built; the bench measures 95.5%
-   * - A quad renders into a loading tile once its row pair is loaded
-     - 85.5%, 51% in raster order
-     - the load shares the slot's write ports with WR, which never stalls, so it starves
-   * - OPEN two tiles ahead, two pending places
-     - 98.4%
-     - changes the integration rule for the rasterizer; kept in reserve
+     - 93.25%
+     - 99.80%
+     - 99.80%
+   * - OPEN taken at IN, load issued a clock later
+     - 94.92%
+     - 99.80%
+     - 99.80%
+   * - Load issued in the clock the OPEN is taken
+     - 95.09%
+     - 99.80%
+     - 99.80%
+   * - and each beat written in the clock it arrives
+     - 95.26%
+     - 99.80%
+     - 99.80%
+   * - and the load passes the store beat (built)
+     - 95.43%
+     - 99.80%
+     - 99.80%
 
-The model's figures come from ``python3 model/handover_rate.py``, over the bench's window and its
-eight-tile stream. The bench's one-layer run renders the same tiles twice, with the quads of each
-tile shuffled and then in raster order, and the rate is the same for both.
+The figures come from the clock-level model of the handover (``model/handover_rate.py``) over
+60 visits with the first load beat 32 clocks after the request, in the bench's window. Given a
+bench case and the bench's log, the model runs that case and compares its tile stall and rate.
+On one-layer cases of 8 and 60 visits and on the workload case it gave the bench's figures
+exactly, visit by visit, for the handover before these changes and after each of them with four
+lanes, and before and after them with two. Over 200 visits the built handover gives 95.37%. The order of the quads in a tile
+does not enter, and the bench's one-layer run, which renders its tiles shuffled and then in
+raster order, gives the same rate for both.
+
+What is left of the chain is the latency of L2, the 256 beats and one register at each end, so
+with OPEN one tile ahead the rate cannot go much higher. Turning a slot READY in the clock of its
+last write would give 95.6% by the model, but a quad that reads the last word written (qy 15 and
+qx 14 or 15 in the tile) would have to wait one clock more, and tile control does not see that
+address today. An OPEN of tile n+2 that comes at least 16 quads before the last quad of tile n
+hides the latency and gives 97.8%, where the store's own 5 clocks a visit remain. That would
+change the integration rule for the rasterizer. Rendering into a tile while it loads was rejected
+earlier, because the load shares the slot's write ports with WR, which never stalls.
 
 Configuration
 =============
