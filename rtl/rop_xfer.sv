@@ -242,17 +242,16 @@ module rop_xfer
   logic [26:0] data_addr;
   logic [26:0] issue_addr;
   logic req_valid_q;
+  logic issue_load;
   logic pass;
+  logic pass_next;
 
   assign l2_req_valid = req_valid_q & ~rst;
 
-  // A load at the read stage takes the link ahead of the store beat at the data stage, which
-  // waits one cycle. A load reads no macro, so that beat's word stays on the macro outputs. Only
-  // while this job's store runs, so the beat is never of a tile that the load asks for. The
-  // choice is registered when the load is issued, so the stage enables come from a flop.
-  logic issue_load;
-  logic pass_next;
-
+  // A load at the read stage takes the link ahead of the store beat at the data stage, whose word
+  // waits a cycle on the macro outputs, as a load reads no macro. We pass only while this job's
+  // store runs, so the beat is never of the load's tile. The choice is made at issue and held in
+  // a flop, which drives the stage enables.
   assign issue_load = issue & ~issue_store;
   assign pass_next = issue_load & store_running & (pass | (read_valid & ~read_load));
 
