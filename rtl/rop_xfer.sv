@@ -3,7 +3,8 @@
 // fills the slot with the new tile from L2 load beats or from the clear values. Fill beats
 // are written only behind the store's read pointer, so the store always reads the old words.
 // Load requests go out ahead of store beats, including the load that tile control asks for
-// on behalf of the pending OPEN.
+// on behalf of the pending OPEN, and a load in the request pipeline passes the store beat in
+// front of it.
 module rop_xfer
   import rop_pkg::*;
 (
@@ -50,7 +51,7 @@ module rop_xfer
   output logic [255:0] eng_wdata,
 
   // response FIFO
-  input  logic         fifo_not_empty,
+  input  logic         fifo_beat_ready,
   input  logic [255:0] fifo_data,
   output logic         fifo_pop,
 
@@ -120,7 +121,7 @@ module rop_xfer
 
   assign fill_allowed = job_active & job_owned & ~fill_pointer[8]
                       & (~job_store | (fill_pointer < store_pointer));
-  assign write_load = fill_allowed & (job_fill == FILL_LOAD) & job_load_sent & fifo_not_empty;
+  assign write_load = fill_allowed & (job_fill == FILL_LOAD) & job_load_sent & fifo_beat_ready;
   assign write_clear = fill_allowed & (job_fill == FILL_CLEAR);
   assign write = write_load | write_clear;
   assign fifo_pop = write_load;
@@ -241,8 +242,18 @@ module rop_xfer
   logic [26:0] data_addr;
   logic [26:0] issue_addr;
   logic req_valid_q;
+  logic issue_load;
+  logic pass;
+  logic pass_next;
 
   assign l2_req_valid = req_valid_q & ~rst;
+
+  // A load at the read stage takes the link ahead of the store beat at the data stage, whose word
+  // waits a cycle on the macro outputs, as a load reads no macro. We pass only while this job's
+  // store runs, so the beat is never of the load's tile. The choice is made at issue and held in
+  // a flop, which drives the stage enables.
+  assign issue_load = issue & ~issue_store;
+  assign pass_next = issue_load & store_running & (pass | (read_valid & ~read_load));
 
   always_comb begin
     if (issue_store) begin
@@ -259,9 +270,11 @@ module rop_xfer
       read_valid <= 1'b0;
       data_valid <= 1'b0;
       req_valid_q <= 1'b0;
+      pass <= 1'b0;
     end else begin
+      pass <= pass_next;
       read_valid <= issue;
-      data_valid <= read_valid;
+      data_valid <= read_valid | pass;
       req_valid_q <= data_valid;
     end
   end
@@ -274,13 +287,13 @@ module rop_xfer
       l2_req_load <= 1'b0;
     end else begin
       if (issue) begin
-        read_load <= ~issue_store;
+        read_load <= issue_load;
       end
-      if (read_valid) begin
+      if (read_valid & ~pass) begin
         data_load <= read_load;
       end
       if (data_valid) begin
-        l2_req_load <= data_load;
+        l2_req_load <= data_load | pass;
       end
     end
   end
@@ -289,11 +302,11 @@ module rop_xfer
     if (issue) begin
       read_addr <= issue_addr;
     end
-    if (read_valid) begin
+    if (read_valid & ~pass) begin
       data_addr <= read_addr;
     end
     if (data_valid) begin
-      l2_req_addr <= data_addr;
+      l2_req_addr <= pass ? read_addr : data_addr;
     end
   end
 
@@ -307,7 +320,7 @@ module rop_xfer
   );
 
   always_ff @(posedge data_clk) begin
-    l2_req_data <= data_load ? '0 : eng_rdata;
+    l2_req_data <= (data_load | pass) ? '0 : eng_rdata;
   end
 
   // link and port rules
@@ -335,5 +348,10 @@ module rop_xfer
   assert property (@(posedge clk) disable iff (rst !== 1'b0)
                    issue_job_load |-> ~(job_store & ~store_pointer[8] & job_store_tile == job_fill_tile))
     else $error("rop_xfer: load requested while the same tile is being stored");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   pass == (read_valid & read_load & data_valid & ~data_load & store_running))
+    else $error("rop_xfer: registered pass out of step with the request pipeline");
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) pass |-> read_addr[26:8] != data_addr[26:8])
+    else $error("rop_xfer: load passed a store beat of its own tile");
 
 endmodule
