@@ -68,6 +68,9 @@ proc chain_loads {net} {
 }
 
 # the load on a net that leads to the chain's scan_out port
+# The link is cut where only scan data flows on. Repair may have put a buffer on the last flop's
+# output that also drives logic, and cutting at that buffer's input would hand its logic loads to
+# the new last flop, so the search goes on behind such a buffer.
 proc port_feed {net port} {
     foreach bterm [$net getBTerms] {
         if {$bterm eq $port} {
@@ -81,12 +84,35 @@ proc port_feed {net port} {
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
         foreach stage [chain_loads $output] {
-            if {[lindex $stage 1] eq $port} {
+            if {[lindex $stage 1] ne $port} continue
+            if {[port_only $output $port]} {
                 return $iterm
             }
+            return [port_feed $output $port]
         }
     }
     flow_fail "no load of [$net getName] leads to [$port getName]"
+}
+
+# whether a net feeds the port alone, through buffers and inverters
+proc port_only {net port} {
+    foreach bterm [$net getBTerms] {
+        if {$bterm ne $port} {
+            return 0
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ![port_only $output $port]} {
+            return 0
+        }
+    }
+    return 1
 }
 
 # chains as the placement stage left them
