@@ -59,8 +59,12 @@ set tap_distance 25
 # placement
 set place_density 0.70
 # The routability aim came down from 0.85 to 0.80 when the netlist with the register-file clock
-# gates left one M2 edge in the band between the macro rows over capacity at global route.
-set place_routability_target 0.80
+# gates left one M2 edge in the band between the macro rows over capacity at global route, and to
+# 0.75 when the clock stage began to add all its hold cells on the trial route: with the mends of
+# the ring resets and the tile handover, one or two M2 or M4 edges beside the M5 strap pairs at
+# x = 122.5 and 133.3 um ended a track over at the route stage, for three placements and for M2
+# held back by 0.40 as well as 0.45.
+set place_routability_target 0.75
 
 # spare cells
 # One group is the cells that a short cone of logic needs, with a delay cell for hold and a tie
