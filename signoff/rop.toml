@@ -43,8 +43,8 @@ reason = "reserved bits of the quad word, sent as zero and ignored by the specif
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.u_fifo.read_gray", "u_cfg.u_fifo.write_gray"]
-gated_by = ["u_resets.u_hold_sync.second"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side; the ring side's synchronizer is cleared with the write side by the FIFO's reset, which the ring side's copy of the clk side's hold (the hand-shake entry below) keeps asserted"
+gated_by = ["u_resets.fifo_hold", "u_resets.u_hold_sync.second"]
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side; each side's synchronizer is cleared with its pointer by the FIFO's reset, which the clk side's hold and the ring side's copy of it (the hand-shake entry below) keep asserted"
 
 [[crossing]]
 scheme = "synchroniser"
