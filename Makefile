@@ -2,7 +2,7 @@
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
-.PHONY: all tech synth early equiv bench bench-eco ci signoff docs-tables clean FORCE
+.PHONY: all tech synth early equiv bench ci signoff docs-tables clean FORCE
 
 PYTHON ?= python3
 LANES ?= 4
@@ -52,13 +52,9 @@ $(SYNTH_NETLIST): $(SYNTH_STAMP) $(TECH_TCL)
 
 synth: $(SYNTH_NETLIST)
 
-# patched copy of the RTL for release 1.2
-include eco/eco.mk
-
 # floorplan, power grid, placement and scan
 -include flow/flow.mk
 -include flow/back.mk
-include flow/eco_fix.mk
 include flow/ir.mk
 include scripts/checks.mk
 
@@ -82,23 +78,18 @@ BENCH_CHECKS := lock,design,bench,mutants,coverage
 bench:
 	$(call signoff_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench)
 
-bench-eco: $(PATCHED_DESIGN)
-	$(call signoff_eco_cmd,--only $(BENCH_CHECKS) --out $(BUILD)/signoff/eco_bench)
-
 # protocol models, outside CI
 include model/murphi/model.mk
 
-ci: bench bench-eco synth place equiv early
+ci: bench synth place equiv early
 
 # every level from a clean checkout; the layout stages beyond placement join here
-# The base layout is signed off as rop, then the metal-only ECO is made on its final database and
-# signed off as rop_eco, whose layout gives the hand-off views. Both verdicts and the project's own
+# The layout is signed off as rop and gives the hand-off views. The verdict and the project's own
 # checks count: the target fails if any fails, after all have run. SIGNOFF_ARGS=--record writes
-# each run's figures to runs/signoff.csv.
+# the run's figures to runs/signoff.csv.
 signoff: synth place equiv gds spef picture
 	status=0; $(call signoff_cmd,--out $(BUILD)/signoff/$(DESIGN) $(SIGNOFF_ARGS)) || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-fix views || status=1; \
-	$(call signoff_eco_cmd,--out $(BUILD)/signoff/$(DESIGN)_eco $(SIGNOFF_ARGS)) || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # tables of the hand-off and flow documents, from one run's build
@@ -109,6 +100,6 @@ docs-tables:
 	$(PYTHON) scripts/doc_tables.py --build $(BUILD) --out doc/generated --run "$(RUN)" $(if $(COMMIT),--commit $(COMMIT)) $(DOCS_ARGS)
 
 clean:
-	rm -rf $(BUILD)/tech $(OUT) $(PATCHED_DIR) $(BUILD)/signoff
+	rm -rf $(BUILD)/tech $(OUT) $(BUILD)/signoff
 
 FORCE:

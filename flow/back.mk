@@ -120,9 +120,7 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py $(TECH_TCL)
 gds: $(FINAL_GDS)
 
 # hand-off views, one session for each corner, and one SDC session for each mode and corner after it
-# From release 1.2 the hand-off is the layout after the metal-only ECO (flow/eco_fix.mk), whose
-# final folder holds the same files as the base's.
-HANDOFF_DIR := $(BUILD)/$(DESIGN)_eco/final
+HANDOFF_DIR := $(FINAL_DIR)
 HANDOFF_DB := $(HANDOFF_DIR)/$(DESIGN).odb
 HANDOFF_GDS := $(HANDOFF_DIR)/$(DESIGN).gds
 VIEW_CORNERS := SS TT FF
@@ -171,7 +169,7 @@ $(FINAL_PNG): $(FINAL_DEF) flow/picture.tcl
 picture: $(FINAL_PNG)
 
 # the small picture committed under runs/ for the README, with the spare cell groups outlined
-RUNS_PICTURE_DEF ?= $(HANDOFF_DIR)/$(DESIGN).def
+RUNS_PICTURE_DEF ?= $(FINAL_DEF)
 runs-picture: $(RUNS_PICTURE_DEF) flow/picture.tcl scripts/picture_marks.py
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUNS_PICTURE_DEF) PICTURE_PNG=runs/layout.png PICTURE_RESOLUTION=0.25 \
 		$(OPENROAD) -exit flow/picture.tcl > $(BUILD)/runs_picture.log 2>&1 || { tail -20 $(BUILD)/runs_picture.log; exit 1; }

@@ -20,30 +20,21 @@ scan_check = $(PYTHON) scripts/scan_shift.py --netlist $(1) --bench tests/scan/s
 	--models $(CELL_MODELS) $(MACRO_MODEL) --settings flow/settings.tcl \
 	--simulator "$(CHECK_GATE_SIM) scan_shift_tb" --work $(CHECKS_DIR)/$(2) $(3)
 
-# The ECO's netlist is checked as well, since a fix on spare cells can break a chain or a macro
-# gate's test enable.
-# Both also hold their chains to the order that the clock-tree stage recorded when it stitched them.
-ECO_FINAL_NETLIST ?= $(BUILD)/$(DESIGN)_eco/final/$(DESIGN).v
+# The chains are also held to the order that the clock-tree stage recorded when it stitched them.
 SCAN_ORDER := $(OUT)/cts/reports/scan_order.csv
 check-scan: $(CELL_MODELS)
 	$(call scan_check,$(FINAL_NETLIST),scan,--macro-clocks --order $(SCAN_ORDER))
-	$(call scan_check,$(ECO_FINAL_NETLIST),scan_eco,--macro-clocks --order $(SCAN_ORDER))
 
 check-scan-place: $(CELL_MODELS)
 	$(call scan_check,$(PLACE_NETLIST),scan_place)
 
-# chain rules, recorded order and port reach on the final layouts, the base's and the ECO's
-# The ECO layout is made from the base's routed database, so both are held to the same record.
+# chain rules, recorded order and port reach on the final layout
 CHAINS_DIR := $(CHECKS_DIR)/chains
 chains_check = $(PYTHON) scripts/check_chains.py --netlist $(1) --def $(2) --settings flow/settings.tcl \
 	--order $(SCAN_ORDER) --out $(CHAINS_DIR)/$(3)
 
-# The ECO's layout is checked even when the base's fails.
 check-chains:
-	status=0; \
-	$(call chains_check,$(FINAL_NETLIST),$(FINAL_DEF),chains.txt) || status=1; \
-	$(call chains_check,$(ECO_FINAL_NETLIST),$(ECO_FINAL_DEF),chains_eco.txt) || status=1; \
-	exit $$status
+	$(call chains_check,$(FINAL_NETLIST),$(FINAL_DEF),chains.txt)
 
 # the chain check on two mutants of the final netlist, one without the lockup latch and one with
 # two flops of chain 0 swapped, each of which must fail
@@ -89,7 +80,7 @@ check-stage-wns:
 # hand-off views read back against the layout that they come from (the ECO's), its flat timing
 # and its sign-off's
 STA ?= sta
-HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN)_eco
+HANDOFF_SIGNOFF := $(BUILD)/signoff/$(DESIGN)
 check-views: $(TECH_TCL)
 	$(PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --final $(HANDOFF_DIR) --design $(DESIGN) --tech $(TECH_TCL) \
 		--settings flow/settings.tcl --func-sdc $(FUNC_SDC) --signoff $(HANDOFF_SIGNOFF)/report.json \
@@ -99,13 +90,10 @@ check-views: $(TECH_TCL)
 check-pin-tracks: $(TECH_TCL)
 	$(PYTHON) scripts/check_pin_tracks.py --lef $(VIEWS_DIR)/$(DESIGN).lef --tech $(TECH_TCL) --out $(CHECKS_DIR)/pin_tracks.txt
 
-# reach of the spare cells over every row site of the base and of the ECO's layout, where the
-# cells that the edit's log names are spent
+# reach of the spare cells over every row site of the layout
 check-spares: $(TECH_TCL)
 	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --settings flow/settings.tcl --tech $(TECH_TCL) \
 		--out $(CHECKS_DIR)/spares.txt
-	$(PYTHON) scripts/check_spares.py --def $(HANDOFF_DIR)/$(DESIGN).def --settings flow/settings.tcl --tech $(TECH_TCL) \
-		--eco-log $(ECO_EDIT_LOG) --out $(CHECKS_DIR)/spares_eco.txt
 
 # the testbench on the RTL at LANES = 2
 check-lanes2: $(CELL_MODELS)
@@ -113,16 +101,32 @@ check-lanes2: $(CELL_MODELS)
 		--simulator "$(CHECK_RTL_SIM) rop_tb_lanes2" --work $(CHECKS_DIR)/lanes2
 
 # the testbench on the RTL with every register-file clock gate watched at its gated clock
-# Release 1.1's RTL reads a slot while a quad waits for its tile, and the patched RTL of release
-# 1.2 must not. Each of its runs must keep the clocks of release 1.1 and the reads in the first
-# clock of READY that served a quad.
+# Release 1.1's read rule reads a slot while a quad waits for its tile, and the RTL must not. Each
+# of its runs must keep the clocks of that rule and the reads in the first clock of READY that
+# served a quad. The copy with release 1.1's rule is rtl/ with the read fix's patches taken out
+# again, which must reverse without an offset or fuzz.
+GATING_BASE_DIR := $(CHECKS_DIR)/gating_base
+GATING_BASE_DESIGN := $(GATING_BASE_DIR)/design.json
+READ_FIX_PATCHES := eco/02-read-enable.patch eco/01-read-rule.patch
+
+$(GATING_BASE_DESIGN): $(sort $(wildcard rtl/*)) $(READ_FIX_PATCHES) design.json scripts/design_copy.py
+	rm -rf $(GATING_BASE_DIR)/rtl && mkdir -p $(GATING_BASE_DIR) && cp -r rtl $(GATING_BASE_DIR)/rtl
+	@for patch in $(READ_FIX_PATCHES); do \
+		output=$$(cd $(GATING_BASE_DIR) && patch -p1 --reverse --batch --fuzz=0 --no-backup-if-mismatch \
+			--reject-file=- -i $(CURDIR)/$$patch 2>&1); status=$$?; \
+		echo "$$output" | sed 's/^/  /'; \
+		if [ $$status -ne 0 ] || grep -q -i 'hunk\|fuzz\|offset' <<< "$$output"; then \
+			echo "check-gating: $$patch does not come out of rtl/ cleanly"; rm -rf $(GATING_BASE_DIR)/rtl; exit 1; \
+		fi; \
+	done
+	$(PYTHON) scripts/design_copy.py --copy $(GATING_BASE_DIR)/rtl --out $@
+
 gating_check = $(PYTHON) scripts/gating_bench.py --wrapper tests/gating/rop_tb_gating.sv --models $(CELL_MODELS) \
 	--simulator "$(CHECK_RTL_SIM) rop_tb_gating" $(1)
 
-check-gating: $(CELL_MODELS) $(PATCHED_DESIGN)
-	$(call gating_check,--idle-reads seen --work $(CHECKS_DIR)/gating)
-	$(call gating_check,--design $(PATCHED_DESIGN) --idle-reads none --baseline $(CHECKS_DIR)/gating/gating.json \
-		--work $(CHECKS_DIR)/gating_eco)
+check-gating: $(CELL_MODELS) $(GATING_BASE_DESIGN)
+	$(call gating_check,--design $(GATING_BASE_DESIGN) --idle-reads seen --work $(CHECKS_DIR)/gating_base)
+	$(call gating_check,--idle-reads none --baseline $(CHECKS_DIR)/gating_base/gating.json --work $(CHECKS_DIR)/gating)
 
 # Every check runs, and the target fails if any of them failed.
 CHECKS := check-scan check-chains check-chains-mutants check-hold-cells check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-gating check-views check-spares check-clock-estimate check-pin-tracks
