@@ -557,7 +557,7 @@ def clock_tree_table(build):
     for line in read_text(path).splitlines():
         if line.startswith("=="):
             break
-        if line.startswith("port_skew_"):
+        if line.startswith("port_skew_") or line.startswith("scan_links "):
             continue
         found = re.fullmatch(r"(\w+) (-?[0-9.]+)(?: \.\. (-?[0-9.]+))?(?: \((\d+) (?:registers|pins)\))?", line.strip())
         if not found:
