@@ -371,3 +371,82 @@ decided something.
        finishing stage's new stop passes (598 sampled nets) and its report reads setup +19.87 ps
        and hold +3.70 ps on the layout tool's extraction with the vias; every own check passes
        but check-rc (5 misses); ``make check-pin-tracks``, from 6894f26, passes on its views
+   * - r32
+     - 7704903
+     - final layout
+     - +30.0
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - release 1.3 rebuilt with ``make finish``, byte for byte r29's layout; its final netlist's
+       6,696 hold cells classified by ``scripts/hold_cells.py`` (4,717 on scan inputs), the
+       baseline of release 1.4 (*r32: release 1.3 rebuilt, hold cells classified*)
+   * - r33
+     - 3e94b22
+     - views, own checks, slack
+     - +28.5
+     - 0
+     - +2.97
+     - 0
+     - 0
+     - development of the tree-order chains on release 1.3's RTL: the B2 trunk split behind an
+       ICGx5 took the clock stage's port skew from 25.0 to 15.1 ps; 2,449 hold cells, 34 on scan
+       inputs; check-hold-cells (data inputs) and check-rc (6 misses) fail (*r33: scan chains in
+       tree order, development of 1.4*)
+   * - r34
+     - 66bd32a
+     - sign-off (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - release run of the tree-order chains, not recorded: the ``rtl`` check fails on 40 points
+       (``f2_range``, ``wdata_in[2]``), which fit the restitch's cut at a repair buffer found
+       later (*r34: release run of 66bd32a, not recorded*)
+   * - r35
+     - e1a1eda
+     - sign-off (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - first release run of the mends: the crossings check fails on the read pointer's
+       synchronizer, cleared by the reset hand-shake's ring-side hold, which its entry did not
+       name (*r39: release run 1.4*)
+   * - r36
+     - cf01b7a
+     - sign-off, ECO
+     - +35.5
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - second release run of the mends: the crossings check fails on the write pointer's
+       synchronizer; the metal-only ECO misses setup at SS by 1.9 ps on three register-file read
+       gates, so the read fix goes into the RTL (*r39: release run 1.4*)
+   * - r38
+     - 1822ce7
+     - sign-off, views, own checks
+     - +28.6
+     - 0
+     - -4.8 (shift, FF)
+     - 0
+     - 0
+     - one layout with the read fix in the RTL: hold fails in shift mode on the hand-shake's
+       answer into its synchronizer, and every other sign-off check passes; own checks as r39
+       (*r39: release run 1.4*)
+   * - r39
+     - c8d463c
+     - release
+     - +28.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - release 1.4 recorded: SIGNOFF PASS for ``rop`` with --record and --release; r38's layout
+       byte for byte; 2,431 hold cells, 28 on scan inputs; one-layer rate 95.43% on 60 visits;
+       check-chains (chain 0's port reach), check-hold-cells (data inputs) and check-rc (8 misses)
+       fail (*r39: release run 1.4*)
