@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 282.0
-     - 212.4
-     - 173.1
+     - 284.1
+     - 212.9
+     - 172.3
    * - ``ring_clk``
-     - 281.5
-     - 208.6
-     - 166.4
+     - 281.7
+     - 209.6
+     - 167.8

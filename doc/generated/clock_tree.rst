@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,31 +12,31 @@
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 273.6
-     - 24.8 (9,810 registers)
-     - 19.3 (9,810 registers)
-     - 151.3 to 169.3
-     - 112.9
+     - 276.2
+     - 22.4 (9,826 registers)
+     - 20.8 (9,826 registers)
+     - 151.4 to 169.3
+     - 115.4
    * - ``clk``
      - FF
-     - 164.1
-     - 23.7 (9,810 registers)
-     - 19.4 (9,810 registers)
-     - 89.7 to 106.5
-     - 65.5
+     - 164.0
+     - 11.2 (9,826 registers)
+     - 9.3 (9,826 registers)
+     - 89.8 to 106.5
+     - 65.3
    * - ``ring_clk``
      - SS
-     - 277.8
+     - 277.9
      - not measured
      - not measured
      -
      -
    * - ``ring_clk``
      - FF
-     - 162.0
+     - 162.7
      - not measured
      - not measured
      -
      -
 
-The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 6. Each macro clock pin is driven by its own clock gate, and the slew there is 33.2 to 34.2 ps at TT over the 32 macro clock pins.
+The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.1 to 34.0 ps at TT over the 32 macro clock pins.

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,24 +11,24 @@
    * - Core
      - 181.44 x 120.96 um
    * - Cells after synthesis
-     - 47,562
+     - 47,172
    * - Placed cells, with tree, repair, hold and tap cells
-     - 56,624
+     - 52,240
    * - Registers
-     - 11,258
+     - 11,289
    * - Cell area, register-file area
-     - 8,616.8 um2, 4,494.3 um2
+     - 8,381.6 um2, 4,494.3 um2
    * - Utilization of the core
-     - 60.3%
+     - 59.3%
    * - Signal wire, vias
-     - 428.8 mm, 565,174
+     - 450.8 mm, 558,197
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 282.0 ps, 39.7 ps, 23.8 ps
+     - 284.1 ps, 31.9 ps, 20.9 ps
    * - Sustained rate, two layers per tile (window, whole stream)
      - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)
-     - 95.5%, 80.4%
+     - 95.4%, 93.1%
    * - Line and branch coverage
-     - 99.8%, 99.3%
+     - 99.8%, 99.7%

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +23,13 @@
    * - rtl
      - outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
    * - rtl
-     - not a full proof: 831 of 36448 compare points rest on 20000 random cycles (u_back.g_lane[0].u_lane.b2_product_high[10], u_back.g_lane[0].u_lane.b2_product_high[16], u_back.g_lane[0].u_lane.b2_product_high[17] and 828 more)
+     - not a full proof: 822 of 36541 compare points rest on 20000 random cycles (u_back.g_lane[0].u_lane.b2_product_high[16], u_back.g_lane[0].u_lane.b2_product_high[17], u_back.g_lane[0].u_lane.b2_product_high[18] and 819 more)
    * - drc
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - drc
      - the deck ran on 50 of the die's 247 windows; --seed draws others
    * - drc
-     - 54473 markers lie in 16 rules that stock blocks break too, and are not judged
+     - 54545 markers lie in 15 rules that stock blocks break too, and are not judged
    * - lvs
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - lvs
@@ -39,7 +39,7 @@
    * - power
      - activity comes from a run without cell delays, so glitch power is left out
    * - power
-     - activity is counted from 45 to 2743.8 ns of the run's 3262.86
+     - activity is counted from 45 to 2742 ns of the run's 3261.04
    * - power
      - the power of fakeregfile_128x64 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
    * - ir

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,49 +14,49 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 93.71
+     - 0.78 to 91.66
    * - ``stat_stall_hazard``
-     - output
-     - west
-     - M6
-     - 1
-     - 80.53
-   * - ``quad_valid``
-     - input
-     - west
-     - M6
-     - 1
-     - 80.78
-   * - ``quad_ready``
      - output
      - west
      - M4
      - 1
-     - 80.84
+     - 81.13
    * - ``stat_stall_tile``
      - output
      - west
      - M4
      - 1
-     - 80.94
-   * - ``stat_retire``
-     - output
-     - west
-     - M6
-     - 1
-     - 81.55
-   * - ``stat_idle``
+     - 81.52
+   * - ``quad_ready``
      - output
      - west
      - M4
      - 1
-     - 82.76
+     - 83.05
+   * - ``quad_valid``
+     - input
+     - west
+     - M4
+     - 1
+     - 83.15
    * - ``stat_flush_done``
      - output
      - west
      - M4
      - 1
-     - 85.26
+     - 85.74
+   * - ``stat_idle``
+     - output
+     - west
+     - M4
+     - 1
+     - 86.51
+   * - ``stat_retire``
+     - output
+     - west
+     - M6
+     - 1
+     - 88.59
    * - ``scan_in``
      - input
      - north
@@ -68,33 +68,33 @@
      - north
      - M5, M7
      - 32
-     - 49.07 to 63.95
+     - 49.07 to 64.66
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 52.72 to 65.39
+     - 51.95 to 66.06
    * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 54.54
-   * - ``ring_out_valid``
-     - output
-     - north
-     - M7
-     - 1
-     - 62.48
+     - 53.10
    * - ``ring_in_valid``
      - input
      - north
      - M7
      - 1
-     - 63.25
+     - 63.76
    * - ``scan_en``
      - input
+     - north
+     - M5
+     - 1
+     - 64.72
+   * - ``ring_out_valid``
+     - output
      - north
      - M5
      - 1
@@ -104,19 +104,19 @@
      - north
      - M5
      - 1
-     - 65.87
+     - 65.29
    * - ``rst_n``
      - input
      - north
-     - M5
+     - M7
      - 1
-     - 66.16
+     - 65.30
    * - ``scan_out``
      - output
      - north
      - M5, M7
      - 8
-     - 67.40 to 68.24
+     - 67.34 to 68.24
    * - ``clk``
      - input
      - north
@@ -134,20 +134,20 @@
      - east
      - M4, M6
      - 256
-     - 42.16 to 87.66
+     - 42.92 to 88.34
    * - ``l2_req_data``
      - output
      - east
      - M4, M6
      - 256
-     - 46.10 to 72.88
+     - 43.79 to 74.32
    * - ``l2_req_valid``
      - output
      - east
      - M6
      - 1
-     - 84.11
-   * - ``l2_rsp_credit``
+     - 83.98
+   * - ``l2_req_load``
      - output
      - east
      - M6
@@ -158,25 +158,25 @@
      - east
      - M4, M6
      - 27
-     - 85.16 to 88.43
-   * - ``l2_req_load``
+     - 84.40 to 88.33
+   * - ``l2_rsp_credit``
      - output
      - east
-     - M4
+     - M6
      - 1
-     - 85.55
+     - 84.50
    * - ``l2_rsp_valid``
      - input
      - east
      - M6
      - 1
-     - 86.67
+     - 87.70
    * - ``l2_req_credit``
      - input
      - east
      - M4
      - 1
-     - 86.80
+     - 88.43
    * - ``VDD``
      - inout
      - over the die

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 59,154
-     - 1,699.9
-     - 1,704.3
-     - -0.3
+     - 60,738
+     - 1,810.5
+     - 1,745.9
+     - +3.7
      - yes
-     - 12,965.5
-     - 13,122.4
-     - -1.2
-     - yes
-   * - M3
-     - 95,411
-     - 3,142.0
-     - 2,922.8
-     - +7.5
+     - 13,617.2
+     - 12,957.4
+     - +5.1
      - **no**
-     - 17,295.7
-     - 15,429.0
-     - +12.1
+   * - M3
+     - 95,014
+     - 3,232.0
+     - 2,913.7
+     - +10.9
+     - **no**
+     - 17,667.1
+     - 15,223.0
+     - +16.1
      - **no**
    * - M4
-     - 96,333
-     - 1,800.3
-     - 1,719.1
-     - +4.7
+     - 102,908
+     - 1,899.5
+     - 1,839.6
+     - +3.3
      - yes
-     - 17,527.4
-     - 17,327.4
-     - +1.2
+     - 18,553.0
+     - 19,136.8
+     - -3.1
      - yes
    * - M5
-     - 73,336
-     - 1,372.0
-     - 1,391.7
-     - -1.4
-     - yes
-     - 14,507.7
-     - 15,262.0
-     - -4.9
-     - yes
-   * - M6
-     - 65,617
-     - 903.7
-     - 770.5
-     - +17.3
+     - 80,567
+     - 1,435.6
+     - 1,528.7
+     - -6.1
      - **no**
-     - 12,550.9
-     - 10,965.5
-     - +14.5
+     - 15,019.3
+     - 16,367.1
+     - -8.2
+     - **no**
+   * - M6
+     - 70,267
+     - 954.1
+     - 825.2
+     - +15.6
+     - **no**
+     - 13,227.3
+     - 12,101.7
+     - +9.3
      - **no**
    * - M7
-     - 39,656
-     - 542.7
-     - 491.0
-     - +10.5
+     - 41,953
+     - 580.8
+     - 518.9
+     - +11.9
      - **no**
-     - 6,937.7
-     - 7,137.2
-     - -2.8
+     - 7,261.1
+     - 7,545.7
+     - -3.8
      - yes
 
-Outside 5% in this run: M3 R +7.5%, M3 C +12.1%, M6 R +17.3%, M6 C +14.5%, M7 R +10.5%.
+Outside 5% in this run: M2 C +5.1%, M3 R +10.9%, M3 C +16.1%, M5 R -6.1%, M5 C -8.2%, M6 R +15.6%, M6 C +9.3%, M7 R +11.9%.

@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
-.. |run| replace:: r29
-.. |commit| replace:: 7704903
+.. |run| replace:: r39
+.. |commit| replace:: c8d463c
 .. |verdict| replace:: SIGNOFF PASS

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +30.0
-     - +18.3
+     - +28.6
+     - +14.5
    * - func
      - TT
-     - +159.5
-     - +8.9
+     - +149.8
+     - +11.0
    * - func
      - FF
-     - +215.1
-     - +3.8
+     - +204.7
+     - +3.9
    * - shift
      - SS
-     - +3013.0
-     - +18.3
+     - +768.4
+     - +23.5
    * - shift
      - TT
-     - +3294.5
-     - +8.9
+     - +815.2
+     - +12.5
    * - shift
      - FF
-     - +3450.2
-     - +3.8
+     - +840.4
+     - +3.9

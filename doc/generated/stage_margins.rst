@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1715.9
+     - -1688.9
      - too much
    * - floorplan
      - 50
-     - -1582.9
+     - -1546.2
      - too much
    * - place
      - 40
-     - +35.2
-     - enough
+     - +44.3
+     - too little
    * - cts
      - 25
-     - +13.6
-     - enough
+     - +11.7
+     - too much
    * - grt
      - 20
-     - -4.3
+     - -0.7
      - too much
    * - route
      - 0
-     - -2.3
+     - -0.6
      - enough

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1686.0
-     - -857947.5
-     - 14,196
-     - -1715.9
+     - -1660.3
+     - -605452.3
+     - 14,227
+     - -1688.9
    * - floorplan
-     - -1552.9
-     - -786116.6
-     - 14,202
-     - -1582.9
+     - -1517.6
+     - -538721.2
+     - 14,232
+     - -1546.2
    * - place
-     - 65.2
+     - 72.9
      - 0.0
-     - 36,727
-     - +35.2
+     - 36,819
+     - +44.3
    * - cts
-     - 43.6
+     - 40.3
      - 0.0
-     - 36,727
-     - +13.6
+     - 36,819
+     - +11.7
    * - grt
-     - 25.6
+     - 27.9
      - 0.0
-     - 36,727
-     - -4.3
+     - 36,819
+     - -0.7
    * - route
-     - 27.7
+     - 28.0
      - 0.0
-     - 36,727
-     - -2.3
+     - 36,819
+     - -0.6
    * - sign-off
-     - 30.0
+     - 28.6
      -
      -
      - 0.0

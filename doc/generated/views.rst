@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from build/ (run r29, commit 7704903). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,75 +11,75 @@
    * - ``rop.gds``
      - none
      - none
-     - 92.04
-     - ``a4a5297697e2027e``
+     - 92.05
+     - ``176011a566f6d4f5``
    * - ``rop.lef``
      - SS
      - func
      - 0.16
-     - ``f1b046ba30c1320e``
+     - ``e40a1257eddf853c``
    * - ``rop.v``
      - SS
      - func
-     - 7.17
-     - ``32152ecb845584af``
+     - 6.88
+     - ``7be24e2d9eca4979``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.81
-     - ``ce525e02667b7883``
+     - 2.80
+     - ``512305fd99aba5af``
    * - ``rop_TT.lib``
      - TT
      - func
-     - 2.88
-     - ``ca56d6e083dc2fad``
+     - 2.86
+     - ``fdb46e7a4934c84d``
    * - ``rop_FF.lib``
      - FF
      - func
      - 2.82
-     - ``0cc0b3ddced792d3``
+     - ``eef0a954728a685b``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 98.66
-     - ``c8d117686230b9cb``
+     - 98.97
+     - ``80a4439a6e464760``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 98.66
-     - ``c8d117686230b9cb``
+     - 98.97
+     - ``80a4439a6e464760``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 98.66
-     - ``c8d117686230b9cb``
+     - 98.97
+     - ``80a4439a6e464760``
    * - ``rop_func_SS.sdc``
      - SS
      - func
-     - 0.37
-     - ``61ea86710a4ae075``
+     - 0.39
+     - ``527a4dd55b7db10c``
    * - ``rop_func_TT.sdc``
      - TT
      - func
-     - 0.35
-     - ``b448e6fbf1ae9c97``
+     - 0.38
+     - ``a2275957b6bf42d4``
    * - ``rop_func_FF.sdc``
      - FF
      - func
-     - 0.40
-     - ``59d225881d6fb273``
+     - 0.38
+     - ``6be3137ef3398618``
    * - ``rop_shift_SS.sdc``
      - SS
      - shift
-     - 0.36
-     - ``815696bd789fcd28``
+     - 0.39
+     - ``7d1abc15baaff2ec``
    * - ``rop_shift_TT.sdc``
      - TT
      - shift
-     - 0.34
-     - ``7ee969acc78eee32``
+     - 0.38
+     - ``707a9b5c7a46a4de``
    * - ``rop_shift_FF.sdc``
      - FF
      - shift
-     - 0.39
-     - ``19795cd988e8b15d``
+     - 0.38
+     - ``32f1186a611be39b``
