@@ -371,6 +371,143 @@ hand-off views, the ECO's final database marks and the scan check alone.
        worst port register is ``u_back.g_lane[1].u_lane.b2_depth[22]`` at 24.8 ps; 615 clock
        buffers; 23.0 and 23.8 ps at sign-off.
 
+Review of release 1.4
+=====================
+
+Release 1.4 mends three faults that release 1.3 shows at its ports, the ring FIFO after a short
+``rst_n``, the resend after ``ring_rst_n`` and the one-layer rate on a long stream, and keeps the
+ECO patch of release 1.3. Its layout stitches the scan chains again in clock-tree order at the
+clock stage and repairs hold there once, on the trial route. The plan of the layout change was
+read against the kit's Liberty and LEF files before the work. Each finding below gives the case
+in which it fails, the fix and what covers it, with the figures of run r37, the release run on
+commit f854ba2. H6 to H8 were found on release 1.3's RTL and are covered by tests that fail on
+it, and H9 by the sign-off on a development layout of release 1.4. A claim that the chain cap lets a chain
+run 14% over balance assumed the chains hold only the 9,810 port registers of ``clk``. The chains
+hold the ``ring_clk`` flops as well, and the ``ring_clk`` chain is as long as its flops make it,
+so the cap stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - A stitch that takes the flops of a leaf by query also takes the spare flops, which sit on
+       ``clk`` leaves. In shift a spare loads its tied D and every flop behind it shifts a
+       constant, or, with its output on a scan input, its group is no longer free.
+     - serious
+     - The clock stage traces the placed chains, stops unless they hold exactly the elements of
+       the placement stage's record in its order, and reorders only those. A spare is never on a
+       chain.
+     - ``make check-chains`` on both final netlists (every scan flop on one chain, no other cell
+       on a chain); ``make check-scan``; ``make check-spares``. Run r39: 11,289 flops and the
+       latch on 8 chains, 60 whole free groups.
+   * - H2
+     - No check sees the order that ships. The chain-rule check of the placement stage reads the
+       placed design, equivalence runs with ``scan_en`` at 0, and a scan DEF written from the
+       same netlist agrees with whatever it holds. A stitch that drops the lockup latch before
+       the ``ring_clk`` flops passes them all.
+     - serious
+     - ``make check-chains`` holds the final netlist to the chain rules (8 chains, at most 1,464
+       flops, ``ring_clk`` flops last behind the latch on the last ``clk`` flop's leaf net, no
+       segment ending on a synchronizer's first stage, each chain on its 1.3 ports) and to the
+       order that the clock stage records. ``make check-scan`` compares what it shifts with that
+       record.
+     - ``make check-chains-mutants``: the check fails on a final netlist without the latch and on
+       one with two flops swapped. Run r39: the order and every rule but chain 0's port reach
+       pass (``scan_port_reach``), and both mutants fail.
+   * - H3
+     - A target of every base row site within 20 um of a whole free group fails on the ECO
+       layout by design, since the ECO spends an AND2 and the nearest whole group is then
+       29.46 um away.
+     - serious
+     - Each layout keeps its own figure: a whole free group on the base, and on an ECO layout every
+       type with no spent cell within 20 um, the spent type reported. From release 1.4 the read
+       fix is in the RTL, and the one layout spends no spare cell.
+     - ``make check-spares``. Run r39: 18.90 um, no cell spent.
+   * - H4
+     - The plan's budget left out the scan input's hold time. At FF clock-to-QN of the LVT scan
+       flop is 29.8 ps (28.3 ps derated) and SI hold 6.8 to 10.4 ps, so a link within one leaf
+       keeps about 7 ps, not 15, and a move to a neighbouring leaf clocked about 8 ps later
+       needs a cell.
+     - moderate
+     - Under each parent the branch with the later arrival on the trial route comes first, so a
+       move between leaves launches from the later leaf. The stitch reports every link's hold
+       slack on that route before the repair.
+     - ``cts/reports/scan_links.csv`` and ``make hold-cells``. Run r39: 4 of 11,282 links under
+       the 6 ps margin before the repair, all between leaves, the worst +4.5 ps; 28 hold cells
+       on scan inputs against 4,717 in release 1.3, 17 on links whose clock paths part above a
+       gate and 11 behind ``scan_in`` ports.
+   * - H5
+     - The 1.3 figure of 6,696 sums log lines, while the target counts a final netlist. Counting
+       by cell type takes in spare delay cells and plain BUFx2, counting by name misses others,
+       and a total alone lets other classes grow while scan inputs fall.
+     - moderate
+     - One script counts the hold cells of a final netlist by the names that each repair gives
+       them, spares never among them, and classes them by endpoint, stage, clock parting and
+       cell. Its count on a rebuild of release 1.3 is the baseline, and no class but scan inputs
+       may exceed its baseline.
+     - ``make check-hold-cells``. Run r32 (release 1.3 rebuilt): 6,696, of them 4,717 on scan
+       inputs, 1,933 on data inputs, 42 on several classes and 4 on other logic. Run r39: 2,431,
+       with data inputs at 2,402, over their baseline (``signoff/pending``,
+       ``hold_cells_classes``), and other logic at 1.
+
+   * - H6
+     - A ``rst_n`` pulse of the minimum four ``clk`` cycles (3.64 ns) can fall between two
+       ``ring_clk`` edges. The ring FIFO's write side, reset through its own synchronizer, misses
+       it while the read side restarts at zero, so the old writes and an old COMMIT are applied
+       again and FIFO_LEVEL reads 4 to 7. Pulses up to about two ``ring_clk`` periods reset the
+       write side after the read side has started again.
+     - serious
+     - The ``clk`` side holds the FIFO's reset until the ``ring_clk`` side answers through a
+       synchronizer, from a flop set at the edge after its reset took hold. A first version
+       answered from the synchronizer itself, one ``ring_clk`` edge before the write pointer
+       cleared, and still missed 9 of the 56 cases.
+     - Bench ``rst_core``: 48 pulses of 4 to 12, 16, 24 and 40 ``clk`` cycles at four phases of
+       ``ring_clk`` after writes and a COMMIT, and 8 right after a COMMIT's acknowledgement, each
+       checked by FIFO_LEVEL and four uncovered quads that must wait for a new COMMIT. Release
+       1.3's RTL misses 16 of the 56; release 1.4 passes all of them.
+   * - H7
+     - After ``ring_rst_n`` alone the command processor cannot tell a COMMIT that was applied
+       from one lost in the FIFO, since the reset also clears FIFO_LEVEL. Resending it commits a
+       bank twice, and the next draw on that bank runs with the previous draw's values; leaving
+       it out hangs the draw when the COMMIT was lost.
+     - serious
+     - Register COMMITS (0x41) reads each bank's applied COMMITs modulo 8 through a Gray-coded
+       synchronizer that ``ring_rst_n`` does not clear. After ``ring_rst_n`` the command processor
+       resends every write after the last COMMIT that the counts show applied, a rule that the
+       interface and integration pages now share.
+     - Bench ``rst_ring``: the reset in mid-traffic, 300 clocks after a COMMIT's acknowledgement
+       with the COMMIT applied, and with the COMMIT held in the FIFO, each followed by draws on
+       both banks whose images are checked. Bench ``ring``: COMMITS on both banks past 7, through
+       ``ring_rst_n`` and after ``rst_n``. Release 1.3's RTL fails both runs.
+   * - H8
+     - With OPEN one tile ahead and one layer per visit, the load of tile n+2 takes 294 clocks
+       from its OPEN at the input stage to the tile's first quad, against 268 clocks of stream,
+       so the stall alternates 21 and 5 cycles a visit and the sustained rate is 94.9% on a
+       stream of 60 visits. The eight-visit case read 95.48%.
+     - serious
+     - Three clocks come out of that chain: an OPEN taken at the input stage offers its load in
+       the same cycle, a load beat is written in the cycle it arrives, and a load at the request
+       pipeline's read stage passes the store beat at its data stage while that job's store runs.
+       The interface and the OPEN rule are unchanged.
+     - Bench ``one_layer``, 60 visits shuffled and in raster order with the first load beat 32
+       edges after its request: 95.43% for both, against 94.92% on release 1.3's RTL. Two-lane
+       bench 99.80%.
+   * - H9
+     - The clock stage's restitch cut the old link to ``scan_out`` at the first buffer on the
+       last flop's output. Where repair had put a buffer there that also drives logic, the cut
+       gave that logic the new last flop's output: four register-file write data inputs in one
+       development layout. The 40 points that failed run r34 fit the same cause.
+     - serious
+     - The cut is made only at a buffer that feeds the port alone, through buffers and inverters.
+     - The sign-off's ``equiv`` and ``rtl`` checks on both layouts; the netlist after each step of
+       the clock stage was checked on the development layout.
+
 Mutants
 =======
 

@@ -175,9 +175,9 @@ Clock tree
 The clock stage builds the register trees of ``clk`` and ``ring_clk`` in one call to the tree
 builder. A leaf buffer drives at most 32 registers (``clock_leaf_sinks``) within the builder's
 own span, and no wire between two cells of a tree is longer than 60 um
-(``clock_buffer_distance``). The macro branch ends at the 32 register-file clock gates as in
-release 1.1, and the stage reports its lead at the macro pins (``macro_lead_ff_ps``, at least
-50 ps).
+(``clock_buffer_distance``). From release 1.4 a gated trunk whose leaves spread too wide is split
+after the call (below). The macro branch ends at the 32 register-file clock gates as in release
+1.1, and the stage reports its lead at the macro pins (``macro_lead_ff_ps``, at least 50 ps).
 
 Leaf bound
 ----------
@@ -234,8 +234,8 @@ is one on a path from an input other than ``clk``, ``ring_clk``, ``rst_n``, ``ri
 functional count of 9,810. The port skew is the largest distance of a port register's arrival
 from the mean arrival of all registers of the clock. Until release 1.2 the stage left out the
 registers that ``scan_en`` reaches and counted 3,065. The stage stops above 25 ps
-(``cts/reports/port_skew_cts.txt``, repeated in ``cts.txt``). It then repairs hold once more on
-the trial route, with the same 6 ps margin, and goes back to the layer values for its tables.
+(``cts/reports/port_skew_cts.txt``, repeated in ``cts.txt``). It then repairs hold on the trial
+route with a 6 ps margin, and goes back to the layer values for its tables.
 
 The route stage writes every register's arrival on the extraction of the detailed route and
 stops above 40 ps (``route/reports/port_skew_route.txt``). The 25 ps of the clock stage leave
@@ -274,7 +274,81 @@ The port skew of runs r24, r26 and r29, on the same layout, at each stage:
      - 23.8
      - ``u_back.g_lane[0].u_lane.b2_negative[0]`` at every corner
 
-The clock stage passed its stop by 0.2 ps at SS.
+The clock stage passed its stop by 0.2 ps at SS. With the chains in tree order (release 1.4) the
+same tree read 25.0 ps at SS and stopped the flow, which led to the split of the B2 trunk below.
+In run r39 (commit c8d463c, release 1.4) the port skew is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, run r39
+     - Limit (ps)
+     - SS (ps)
+     - FF (ps)
+     - Port register farthest from the mean
+   * - clock stage, trial route
+     - 25
+     - 22.4
+     - 11.2
+     - ``u_front.g_lane[3].u_lane.f7_color[19]`` (SS), ``u_tiles.u_rsp_fifo.g_entry[3].value[74]`` (FF)
+   * - route stage, extraction
+     - 40
+     - 20.8
+     - 9.3
+     - ``u_front.g_lane[3].u_lane.f7_color[19]`` (SS), ``u_front.g_lane[3].u_lane.rd_color[14]`` (FF)
+
+On release 1.3's RTL the same flow read 15.1 and 12.0 ps at the clock stage (run r33).
+
+Gated trunks
+------------
+
+The tree builder drives the leaves of each gated tree from one buffer behind the gate. Behind
+``u_back.u_gate_b2`` that trunk reached 22 leaf buffers over 58.8 x 59.9 um. On the clock stage's
+trial route of the 1.4 development layout its wire took 27 ps at SS (209.0 ps at the trunk
+buffer, 236 to 239 ps at the leaf inputs), and the slow edge that it gave the BUFx8 leaves cost
+them about 55 ps each. The B2 registers were then the latest of the block, 25.0 ps after the
+mean.
+
+The clock stage now splits every gated trunk whose leaves spread wider than 100 um (width plus
+height, ``gated_trunk_span``) in two by location. Each half gets a clock buffer of half the
+trunk buffer's drive (BUFx12f for BUFx24) at its own centre, so no level is added. The gate then
+drives the wire out to both halves and takes the strongest clock gate of the set-up's list
+(ICGx5). Every gated trunk is listed in ``cts/reports/gated_trunks.txt``. On the layout of run
+r33 only the B2 trunk was split; the next widest are ``u_back.u_gate_wr`` (97.1 um) and ``u_back.u_gate_b1``
+(87.3 um). These trials ran on release 1.3's RTL from the same placement, at the clock stage's
+trial route (run r33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - B2 trunk
+     - Port skew, SS / FF (ps)
+     - Hold cells on the trial route
+   * - as built (ICGx1, one BUFx24)
+     - 25.0 / 24.0
+     - (stopped)
+   * - split, ICGx1
+     - 36.8 / 12.9
+     - (stopped)
+   * - ICGx5, not split
+     - 18.9 / 22.2
+     - 3,206
+   * - split, ICGx5, halves at their centres (kept)
+     - 15.1 / 12.0
+     - 2,406
+   * - split, ICGx5, halves midway to the gate
+     - 15.3 / 14.1
+     - 2,595
+   * - split, ICGx1, halves at the gate
+     - 15.8 / 11.2
+     - 2,618
+   * - split, ICGx5, halves of a third of the drive
+     - 16.0 / 11.1
+     - 2,596
+
+The split alone left the small gate driving two long wires, and the B2 registers came 37 ps
+late at SS. On the extraction of run r33's routed layout the B2 registers arrived 9.1 ps before
+the mean at SS (5.0 to 13.0 ps), where they arrived 11.5 ps after it in release 1.3 (run r29).
 
 Clock estimates
 ---------------
@@ -354,9 +428,132 @@ values (+14.1 ps, 29.7 ps). In runs r24, r26 and r29, on the same layout:
      - -3.4 to +6.7
 
 The placement estimate still reads 363 registers more than 15 ps early, up to 23.6 ps, and every
-one of them is a B2 register behind the gated trunks (read from the run's arrival tables). The
-clock stage's tables come from that estimate, while its stop and its second hold repair are
-judged on the trial route.
+one of them is a B2 register behind the gated trunks (read from the run's arrival tables). In
+those runs the clock stage repaired hold on that estimate first, then on the trial route.
+
+Release 1.4 repairs hold at the clock stage once, on the trial route, and splits the B2 trunk.
+In run r39 (``make check-clock-estimate``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate, run r39
+     - Mean (ps)
+     - Spread (ps)
+     - Least to largest (ps)
+   * - clock stage, placement
+     - +0.3
+     - 16.6
+     - -7.1 to +9.5
+   * - clock stage, trial route
+     - -0.4
+     - 6.7
+     - -4.1 to +2.7
+   * - global route (held to 10 ps and 20 ps)
+     - -0.1
+     - 6.6
+     - -3.3 to +3.3
+
+The split narrowed the placement estimate's spread from 32.9 to 16.6 ps, but it is not cured: it
+still reads registers 7.1 ps early. No hold repair runs on it. The clock stage's tables and
+``clock_arrivals_cts_placement.csv`` still come from it.
+
+Scan chains in tree order
+=========================
+
+The placement stage stitches the chains by location before the tree exists, so two neighbours
+on a chain often sit on branches that part near the root. At FF the hold check of such a link
+carries the early and late derates on both unshared clock paths and the skew between them,
+against a path of one clock-to-QN and no logic. In release 1.3, 4,717 of the 6,696 hold cells
+padded scan inputs, and 4,697 of those sat on links whose clock paths parted above the clock
+gates (run r32, ``runs/hold_cells_baseline.txt``).
+
+The clock stage now stitches the chains again once the tree stands (``flow/scan_restitch.tcl``):
+
+- It traces the chains of the placed design from ``scan_in`` to ``scan_out`` and stops unless
+  they hold exactly the elements of the placement stage's record
+  (``place/reports/scan_order.csv``), in its order. Spare flops are never on a chain.
+- It times a global route from the extraction rules, and takes each chain flop's clock arrival
+  at FF.
+- The flops of one leaf follow each other, walked from the nearest. The leaves follow a
+  depth-first walk of the tree, and under each parent the branch with the later mean arrival
+  comes first, so that a move between leaves launches from the later one.
+- The walk is cut into the chains' lengths from the placement stage (1,403 to 1,404 clk flops,
+  and one for chain 7).
+  Within each chain the leaf nearest ``scan_in`` moves to the front and the leaf nearest
+  ``scan_out`` to the end. Chain 7 starts with the clk flop nearest its ``scan_in``, which feeds
+  the lockup latch, and its 1,463 ``ring_clk`` flops follow in their own tree order. The latch is
+  moved onto that flop's leaf net and placed beside it.
+- No segment ends on a synchronizer's first stage, and buffers that repair had put on the old
+  links are removed once they drive nothing (15 in r39).
+- The old link to each ``scan_out`` is cut only at a buffer that feeds the port alone, through
+  buffers and inverters. A repair buffer on the last flop's output may also drive logic, and a
+  cut at its input handed that logic to the chain's new last flop: the sign-off's equivalence
+  check found four register-file write data inputs changed on a development layout of release
+  1.4, and the netlist written after each step of the clock stage placed the change at the
+  restitch (*r34: release run of 66bd32a, not recorded*).
+- The new order is recorded in ``cts/reports/scan_order.csv``, the port distances in
+  ``scan_restitch.txt``, and every link's hold slack before the repair in ``scan_links.csv``.
+
+In run r39, 4 of the 11,282 links were under the 6 ps margin before the repair, all between
+leaves, the worst at +4.5 ps. After every repair 28 hold cells pad scan inputs, 11 of them on
+links from a ``scan_in`` port. The first flop of a chain lies 32.2 to 182.4 um from its
+``scan_in`` pin and the last 7.6 to 118.3 um from its ``scan_out`` pin, against 55.0 to 241.6 um
+and 45.1 to 177.2 um in release 1.3. ``make check-chains`` holds them to 150 um, and chain 0,
+whose stretch of the tree order lies in the response FIFO, misses it (``signoff/pending``,
+``scan_port_reach``). Each chain takes a stretch of the tree order, and the ports sit together
+in the north-west, so chains whose stretch lies far from them start far from them.
+
+``make check-chains`` holds both final netlists to these rules and to the record, and
+``make check-chains-mutants`` shows it failing on a netlist without the lockup latch and on one
+with two flops swapped. ``make check-scan`` shifts every chain in simulation and compares what it
+shifts with the record.
+
+Hold repair
+===========
+
+Every hold repair renames its cells after itself: ``hold_clock_setup_*`` (setup repair at the
+clock stage), ``hold_clock_trial_*``, ``hold_route_setup_*`` and ``hold_route_*``. ``make
+hold-cells`` counts and classifies the hold cells of the final netlist by the endpoint that each
+pads, the stage that put it in and, for register endpoints, where the launch and capture clock
+paths part. ``make check-hold-cells`` holds the count to the release 1.4 targets against the
+baseline of release 1.3. In run r39:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold cells
+     - Release 1.3 (r32)
+     - Run r39
+   * - total
+     - 6,696
+     - 2,431
+   * - scan inputs
+     - 4,717
+     - 28
+   * - data inputs
+     - 1,933
+     - 2,402
+   * - inputs of other logic
+     - 4
+     - 1
+   * - several classes at once
+     - 42
+     - 0
+   * - by stage
+     - 5, 4,543, 2,135, 1, 12 (clock setup, clock placement, clock trial, route setup, route)
+     - 2,431 at the clock stage's trial route, none at the route stage
+
+The data inputs rose. Of their cells 1,723 follow input ports in run r39, against 1,412 in r32.
+In run r33, on release 1.3's RTL, 961 of those padded the response FIFO's entries (579 in r32).
+On the trial route the eight entries of a FIFO read one input port a ps or two apart, and the
+repair pads them apart, about four cells to a port, where the repair on the placement estimate
+had put one cell before the fanout. Register launches rose from 516 to 663 (715 in r33). In r33,
+of the 290 that padded WR or ZT registers, 164 were launched by B2 registers, which arrived about
+20 ps earlier than in release 1.3 against the WR registers, and 126 by M1 registers. A trial that put one hold cell after each such
+input before the repair (601 cells) brought the clock stage's count to 1,828, but the route
+stage's global route then ended with one gcell edge a track over capacity, in the logic between
+the macro rows, and that trial was not kept (run r33).
 
 Estimates against sign-off
 ==========================
@@ -425,8 +622,12 @@ Metal-only ECO
 ==============
 
 ``make eco-fix`` changes the netlist of a finished layout on its spare cells and its wiring
-alone. In ``make signoff`` it runs once the base has been signed off as ``rop``, and its result is
-signed off as ``rop_eco`` and gives the hand-off views. It reads the base's final database and
+alone. In releases 1.2 and 1.3 it ran in ``make signoff`` once the base had been signed off as
+``rop``, and its result was signed off as ``rop_eco`` and gave the hand-off views. Release 1.4
+carries release 1.2's fix in its RTL and ships one layout, so the ECO's flow stays in the tree
+outside the build, and runs at commit 7704903 as described here. On release 1.4's layout it
+missed setup at SS on three register-file read gates behind the spare AND2 (-1.9 ps at sign-off,
+run r36). It reads the base's final database and
 DEF (``build/rop/final/rop.odb`` and ``rop.def``) without making them a prerequisite, so a copied
 layout does not start the stages before it again, and it writes the DEF, database, netlist,
 parasitics and GDS of the result into ``build/rop_eco/final/``, with a stamp for each step as the

@@ -18,14 +18,14 @@ and commit.
 Views
 =====
 
-From release 1.2 the views are those of the layout after the metal-only ECO (``rop_eco``,
-below), whose base layers, pins, outline and clock tree are those of the base layout (``rop``).
-All views are written from that layout's final database by ``make views``, one layout session
+The views are those of the one layout, ``rop``, which release 1.4 lays out anew from the RTL
+with release 1.2's read fix in it. Releases 1.2 and 1.3 handed over the layout after a metal-only
+ECO (``rop_eco``) instead. All views are written from the final database by ``make views``, one layout session
 for each corner in the functional mode (``func``), and after it one session for each mode
 (``func`` and the scan shift mode ``shift``) and corner that writes that corner's constraints.
 Each session loads that corner's Liberty alone and reads the mode's constraints without their
 ``set_driving_cell`` lines, which go back into the written SDC. It takes the clocks as propagated
-through the built tree. The corner's first session takes over the ECO layout's final SPEF,
+through the built tree. The corner's first session takes over the layout's final SPEF,
 which OpenROAD's extractor, the sign-off's, writes from the final DEF with the kit's via
 resistance on the cut layers, as that corner's SPEF; the constraint sessions read that SPEF. The
 kit has one set of extraction rules, so the three files hold the same parasitics, and these are
@@ -45,7 +45,7 @@ extraction rules nor its technology LEF hold a via resistance. On r24's ECO layo
 run r25, that SPEF held 9.0 Mohm in all, against the sign-off's 18.7, and its mean clock arrival
 at SS was 8.7 ps earlier than the sign-off's; with the vias it holds 18.3 Mohm.
 
-The GDS is the ECO layout's final DEF streamed with the kit's cell layouts, and the register files
+The GDS is the final DEF streamed with the kit's cell layouts, and the register files
 stay empty cells in it, because the kit has no layout for them.
 
 The layout tool writes the timing model with an ideal ramp at each input, and its timer adds the
@@ -66,6 +66,27 @@ one net).
 .. include:: generated/views.rst
 
 The digests let a receiver check that its files are those of the run.
+
+Scan chains
+===========
+
+The eight chains run from ``scan_in[k]`` to ``scan_out[k]`` as *pileus-ROP interfaces* (Scan)
+gives them. From release 1.4 their order is that of the clock tree: the clock stage stitches
+them again once the tree stands, a leaf's flops one after another and the leaves depth first
+(*pileus-ROP flow bring-up*, Scan chains in tree order). Chains 0 to 6 hold 1,404 or 1,403
+``clk`` flops. Chain 7 holds one ``clk`` flop, the lockup latch ``scan_lockup_7`` on that flop's
+leaf and the 1,463 ``ring_clk`` flops. The scan flop has only an inverted output, so each flop
+inverts the bit that it passes on, and the latch does not.
+
+The views hold the chains as scan DEF (``rop_scan.def``, DEF 5.8), which ``scripts/scan_def.py``
+traces from the hand-off netlist and writes with ``make views``. Each chain is one ``ORDERED``
+group from its ``START PIN`` to its ``STOP PIN``, each flop with its ``SI`` and ``QN`` pins and the
+latch with ``D`` and ``Q``, in shift order. The order is the layout's, so the test program takes the
+file as it stands, with the netlist, to map each shifted bit to its register and to count the
+inversions along a chain, and it must not reorder a chain, since no stitch follows the patterns.
+Each chain has a partition of its own (``scan_partition0`` and so on) only because DEF readers
+want one. ``make check-chains`` holds the final netlist to the order that the clock stage
+recorded, and ``make check-scan`` shifts every chain of it in simulation.
 
 Pins
 ====
@@ -170,8 +191,8 @@ tie net, the flop's clock on a clock net and its outputs driving nothing. On the
 every row site must have a group of free cells within 20 um, Manhattan to the group's farthest
 cell. After a fix, the cells in use must be exactly those that the edit's log names, every cell
 type with no cell spent must still have a free cell within 20 um of every row site, and the
-reach of a spent type is reported. ``make check-spares`` measured these on the layouts of run
-|run|:
+reach of a spent type is reported. Release 1.4 spends no spare cell. ``make check-spares``
+measured the layout of run |run|:
 
 .. list-table::
    :header-rows: 1
@@ -180,74 +201,37 @@ reach of a spent type is reported. ``make check-spares`` measured these on the l
      - Figure
      - Reach (um)
      - Limit
-   * - base (``rop``)
+   * - ``rop``
      - farthest row site from a whole free group
      - 18.90, 0 of 1,132,986 row sites over
      - 20 um
-   * - base (``rop``)
+   * - ``rop``
      - farthest row site from a free cell, by type
      - 17.66 to 18.50
      - reported
-   * - ECO (``rop_eco``)
-     - farthest row site from a free cell, types with no cell spent
-     - 17.66 to 18.50, 0 sites over
-     - 20 um
-   * - ECO (``rop_eco``)
-     - farthest row site from a free AND2, the spent type
-     - 28.43, 12,736 sites over 20 um
-     - reported
-   * - ECO (``rop_eco``)
-     - farthest row site from a whole free group
-     - 29.46, 15,596 sites over 20 um
-     - reported
 
-Release 1.2's fix spent one cell, ``spare_36_and2``, which drives ``pipe_ren``, and release 1.3
-makes the same fix on its own base. A later fix finds a free gate by its connections, as the ECO
-stage does. The final database of the ECO layout is read back from its DEF, which carries no
-``dont_touch`` marks, so the ECO's final session sets them again on every spare gate still free
-and on each group's tie net, found through the tie cells and their connections, and stops unless
-the marks number the spare gates less those that the edit's log names. The spare flops stay
-unmarked, as placed. In run |run| it marked 839 of the 840 spare gates, tie cells included, and the 60 tie nets, with
-``spare_36_and2`` left unmarked, and the finish session read the same
-counts back from the written database. Other cells whose marks the DEF loses are not marked
-again: the 42 port buffers (``port_buffer_*``) and the 9 test-enable buffers of the macro gates
-(``macro_gate_test_*`` and ``macro_gate_test_root``).
+The final database keeps the ``dont_touch`` marks that the placement stage sets on every spare
+gate and on each group's tie net. Releases 1.2 and 1.3 made the read fix on one spare AND2,
+``spare_36_and2``, and read the ECO's final database back from its DEF, which carries no marks,
+so that ECO's final session set them again.
 
 Later fixes
 -----------
 
-A fix is made with ``make eco-fix`` on the final database of the signed-off layout, with an edit
-file that moves pins between nets and connects spare cells, and nothing else (``ECO_FIX_EDIT``).
-Synthesis keeps the nets between the units by name, and the tile control's ``quad_ok``, so the
-edit can find them in the layout under their RTL names. The 27 broadcast nets of more than 16 pins
-(the engine's slot ownership, the write masks and the resets) are not kept, and their names are
-not assured. The stage routes the changed nets alone, with every other net held as it is, and
-requires that nothing else in the DEF changed (*pileus-ROP flow bring-up*, Metal-only ECO).
+A later fix on the spare cells is made on the final database of the signed-off layout, with an
+edit file that moves pins between nets and connects spare cells, and nothing else. The flow that
+made release 1.2's fix (``make eco-fix``, ``flow/eco_fix.mk`` and the configuration
+``signoff/rop_eco.toml``) stays in the tree outside the build, and runs at commit 7704903. It
+routes the changed nets alone, with every other net held as it is, requires that nothing else in
+the DEF changed (*pileus-ROP flow bring-up*, Metal-only ECO), and signs the result off against
+the base with no cell added, removed, moved or resized. Synthesis keeps the nets between the
+units by name, and the tile control's ``quad_ok``, so an edit can find them in the layout under
+their RTL names. The 27 broadcast nets of more than 16 pins (the engine's slot ownership, the
+write masks and the resets) are not kept, and their names are not assured.
 
-The sign-off of the result compares it with the base's final DEF. Release 1.2's configuration
-``rop_eco`` keeps these unchanged:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kept
-     - What it holds
-   * - ``base_layers``
-     - the same cells in the same places, fill included
-   * - ``ports``
-     - the block's ports
-   * - ``pins``, ``pin_order``
-     - the pin shapes, and the edge and order of the pins
-   * - ``outline``
-     - the die and core outline
-   * - ``clock_tree``
-     - the cells, places and sinks of the clock trees
-
-Its goals allow no cell added, removed, moved or resized, and exactly the nets whose wiring the
-fix changes. For release 1.2 these are 4 nets: ``pipe_ren``, ``rd_needs_tile``,
-``u_tiles.u_ctrl.quad_ok`` and ``spare_36_low``. The old driver of ``pipe_ren`` stays in place
-on a new net, ``eco_pipe_ren_spent``, which holds its output alone and no wire. The result is
-timed at every mode and corner, FF first, and the views are written from it.
+On the layout of release 1.4 that ECO missed setup at SS on three register-file read gates
+behind the spare AND2 (-1.9 ps at sign-off, run r36), which a change in metal alone cannot
+repair, so release 1.4 carries the fix in its RTL.
 
 Integration rules
 =================
@@ -288,20 +272,12 @@ under each pad where they cross the same net's M8 straps.
 
 .. include:: generated/power.rst
 
-The table is the base's sign-off. The ECO layout's sign-off in the same run gave the same IR
-drop, and the same power to within 0.0001 mW.
+The table is the sign-off's.
 
 Sign-off
 ========
 
-Run |run| signs off both layouts. The tables of this section are the base's (``rop``), which the
-table generator reads. The ECO layout that the views come from was signed off as
-``rop_eco`` on the patched RTL and ended in SIGNOFF PASS with 29 checks, the ``frozen`` check and
-the ECO's goals among them, and in SIGNOFF PASS with 30 checks with ``--release``. Its worst setup and
-hold slack equal the base's at every mode and corner but FF setup, where the registers' setup
-reads 0.7 to 0.8 ps more in both modes, and the output ports' setup 0.8 ps less in the functional
-mode and 0.8 ps more in the shift mode (*r24: release run 1.3*), and runs r26 and r29 gave the
-same figures (*r26: release run 1.3*, *r29: release run 1.3*).
+Run |run| signs off the layout as ``rop``, and the views come from it.
 
 .. include:: generated/signoff.rst
 
@@ -337,9 +313,8 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 .. include:: generated/pending.rst
 
-The list above is that of commit 7704903, as the run read it. The commit that records run r29
-brought it up to date: both rows name r29 with the same figures, and ``rc_correlation`` the trials
-of r27, to which run r30 added its own. ``signoff/pending`` holds the rows as they stand.
+The list above is that of commit c8d463c, as the run read it. The commit that records run r39
+brought ``signoff/pending`` up to date with r39's figures, and it holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 
@@ -358,13 +333,13 @@ These are known as well:
   routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
-  first is met only when the R/C table above shows no miss. In run r29 it misses 5 of 14
-  figures, all reading high, and a factor below 1 is barred.
-- The check of these views against the final database of the ECO layout (``make check-views``)
+  first is met only when the R/C table above shows no miss. In run r39 it misses 8 of 14
+  figures, and a factor below 1, which six of them would need, is barred.
+- The check of these views against the final database (``make check-views``)
   compares every port group of each corner's model against the flat block within 5 ps, and each
-  mode's SDC at each corner against the sign-off's WNS within 2 ps. In run r29 the models pass
-  every port group, and all 24 SDC slack items lie within 2 ps (the largest gap 1.26 ps), where
-  r24's single SDC for all corners missed 2 by 0.3 ps.
+  mode's SDC at each corner against the sign-off's WNS within 2 ps. In runs r29 and r39 the
+  models pass every port group and all 24 SDC slack items lie within 2 ps, where r24's single
+  SDC for all corners missed 2 by 0.3 ps.
 
   - The check compares the worst port of each group only. On the views rebuilt from r23's ECO
     layout, ``scan_in[0]`` was 6.7 ps off while the group showed 5.4 ps.
@@ -381,9 +356,6 @@ These are known as well:
 - The layout tool's extraction gives 9.4% more capacitance than the sign-off's on the same
   layout and rules (runs r25 and r28). The SPEF of the views no longer carry it, since OpenROAD
   extracts them, but the layout stages' timing and repair do.
-- The ECO's final database has its free spare gates and tie nets marked ``dont_touch`` again by
-  their rule, and the 42 port buffers and the 9 test-enable buffers of the macro gates from the
-  list of the base's marks that the edit step writes.
 - The README's list of known weaknesses holds the rest.
 
 Rebuilding the views
@@ -406,16 +378,10 @@ folder.
    * - ``make cts route eco finish``
      - clock tree, routing, the timing ECO, fillers, the final database, netlist and DEF
    * - ``make gds``
-     - the GDS of the base
-   * - ``make eco-rtl eco-synth``
-     - the patched copy of the RTL and its synthesized netlist, which the ECO's sign-off compares
-       against
-   * - ``make eco-fix``
-     - the metal-only ECO on the base's final database, with its DEF, database, netlist,
-       parasitics and GDS, and the timing of both layouts
+     - the GDS
    * - ``make views``
-     - from the ECO's layout: the LEF, the netlist, the Liberty and SPEF of each corner and the
-       constraints of each mode
+     - the LEF, the netlist, the Liberty and SPEF of each corner, the constraints of each mode
+       and the scan DEF
    * - ``make docs-tables RUN=name``
      - these tables, from the build folder of the named run (``COMMIT=`` when the build is not
        of the checkout's HEAD)

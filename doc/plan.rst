@@ -296,7 +296,8 @@ its tile therefore reads nothing, where release 1.1 read slot 0's macros of its 
 every clock of the wait. The read in the first clock of READY stays. The hazard stall is kept out
 of the enable. A quad held by it reads its own tile again, which is harmless, and the stall, the
 critical control path, cannot give up the time by which the read gates' clock leads the
-registers (below). Release 1.2 is a metal-only change on spare cells of the release 1.1 layout.
+registers (below). Releases 1.2 and 1.3 made this change in metal, on spare cells of the release
+1.1 layout, and from release 1.4 it is part of the RTL.
 
 A macro pin is 25 fF. An ICGx1 drives it with about 190 ps of slew at TT against the 60 ps
 allowed, so the macro gates take ICGx5 through the wrapper's drive option (technology set-up,
@@ -314,10 +315,10 @@ Each enabled port edge is checked in every bench run. An assertion in ``rop_tile
 each port's enable to its gate's enable, and ``make check-gating`` watches the gated clock nets
 themselves, counts each pin's duty and counts the reads in the clock in which their slot turns
 READY. From release 1.2 an assertion in ``rop`` holds that a slot that the pipeline owns is read
-only while it holds the quad's tile READY. ``make check-gating`` runs on the RTL of both
-releases and counts the reads that break this rule (idle reads). It fails on any idle read of
-release 1.2, and on any change of a run's clocks or of its reads in the first clock of READY that
-served a quad.
+only while it holds the quad's tile READY. ``make check-gating`` runs on the RTL and on a copy
+with release 1.1's read rule, and counts the reads that break this rule (idle reads). It fails on
+any idle read of the RTL, and on any change of a run's clocks or of its reads in the first clock
+of READY that served a quad.
 
 Budgets
 =======

@@ -1,6 +1,138 @@
 =======================
-pileus-ROP release 1.3
+pileus-ROP release 1.4
 =======================
+
+Release 1.4 mends three faults that release 1.3 shows at its ports and lays the block out anew
+from the RTL. A ``rst_n`` pulse of the minimum four ``clk`` cycles now resets both sides of the
+ring FIFO at any phase of ``ring_clk``, a command processor that follows the one resend rule ends
+with exactly one applied COMMIT for each draw after ``ring_rst_n``, and the one-layer rate reaches
+95% on a long stream. Release 1.2's read fix is part of the RTL, so one layout ships. The clock
+stage stitches the scan chains in clock-tree order and repairs hold once, on its trial route.
+It was signed off in run r39: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+c8d463c into an empty build folder, followed by ``signoff run --release`` for
+``signoff/rop.toml`` on the same build. Releases are named here by their commits: 1.4 is
+c8d463c, 1.3 is 7704903, 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+
+Four release runs came before r39. r34 (commit 66bd32a, the tree-order chains on release 1.3's
+RTL) failed the sign-off's ``rtl`` check, since the clock stage's restitch handed a repair
+buffer's logic loads to a new chain end (*r34: release run of 66bd32a, not recorded*). r35
+(e1a1eda) and r36 (cf01b7a) failed the crossings check, whose FIFO pointer entry did not yet name
+the reset hand-shake's flops as the synchronizers' clears, and r36's metal-only ECO missed setup.
+r38 (1822ce7) failed hold in shift mode by 4.8 ps on the hand-shake's answer. Each was mended in
+the commit after it, and r39's layout is r38's byte for byte.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rop``
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 29 checks passed
+
+The project's own checks (``make checks``) ran once in the same target. Three fail, so the
+``make signoff`` target exits with an error after the sign-off passed: ``check-rc`` (8 of 14 R/C
+figures outside 5%), ``check-chains`` (chain 0's first flop 182.4 um from ``scan_in[0]``, against
+150 um) and ``check-hold-cells`` (2,402 hold cells on data inputs, against release 1.3's 1,933).
+The other eleven pass: scan shift with the 32 register-file clock pins, the chain check's two
+mutants, the four-state reset check, the SLVT share, stage WNS, the two-lane bench, the
+register-file clock gating against release 1.1's read rule, the hand-off views, the spare reach,
+the clock estimate and the pins on tracks.
+
+Changes since release 1.3
+-------------------------
+
+- RTL: the ``clk`` side holds the ring FIFO's reset until the ``ring_clk`` side has taken it and
+  answered through a synchronizer (``rop_resets``); each bank counts its applied COMMITs, which
+  the ring side reads through a Gray-coded synchronizer as register COMMITS (0x41); an OPEN taken
+  at the input stage offers its load in the same cycle, a load beat is written into the tile
+  buffer in the cycle it arrives, and a load passes the store beat ahead of it in the request
+  pipeline while that job's store runs. Release 1.2's two patches (the read enable and its
+  assertion) are part of ``rtl/``.
+- Interface and integration pages: one resend rule after either reset, register COMMITS, when
+  the node takes writes again after a reset, and nine points settled (reserved ops and ``hops``,
+  ``stat_retire`` for uncovered quads, the L2 latency's edges, writes while the FIFO is held in
+  reset, ``quad_ready`` after ``rst_n``, when a store is under way for OPEN_CLEAR, FLUSH over
+  another client's writes, the pending command's slot with no slot rendered, and the blend as the
+  fixed-function alpha blend).
+- Testbench: ``rst_core`` sweeps 56 short ``rst_n`` pulses, ``rst_ring`` places ``ring_rst_n``
+  with no regard to the COMMITs and between a COMMIT's acknowledgement and its confirmation,
+  ``ring`` checks COMMITS and a test-mode reset, ``commands`` adds pending loads that leave late,
+  and the one-layer cases hold 60 visits with the first load beat 32 edges after its request.
+- Layout: the clock stage stitches the chains again in clock-tree order and cuts an old link only
+  where scan data alone flows; hold is repaired once at the clock stage, on the trial route; the
+  B2 gate's trunk is split in two behind an ICGx5; placement aims at 0.75 of the routing
+  capacity; the chain limit is the ``ring_clk`` chain's 1,464 flops.
+- Constraints and sign-off configuration: bounds and reasons for the new crossings in both
+  modes, and crossing entries for the COMMIT counts and the hand-shake.
+- Build: one layout is signed off and gives the views. The metal-only ECO's flow, patches and
+  configuration stay in the tree outside the build and CI, and run at commit 7704903.
+  ``check-gating`` compares the RTL with a copy that has the read fix taken out again.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (r29)
+     - Release 1.4 (r39)
+   * - Setup WNS at SS; hold WNS
+     - +30.0 ps; +3.8 ps at FF
+     - +28.6 ps; +3.9 ps at FF
+   * - Power on the workload at TT: block; register files; clock network
+     - 103.16; 71.1; 5.68 mW
+     - 103.17; 71.14; 5.89 mW
+   * - Standard-cell area; placed cells
+     - 8,616.8 um2; 56,624
+     - 8,381.6 um2; 52,240
+   * - Hold cells in the final netlist; on scan inputs
+     - 6,696; 4,717
+     - 2,431; 28
+   * - Port skew of ``clk`` at the clock stage, SS; at sign-off, SS
+     - 24.8 ps; 23.0 ps
+     - 22.4 ps; 20.9 ps
+   * - Static IR drop
+     - 1.15%
+     - 1.16%
+   * - Sustained rate, two layers; one layer
+     - 99.76%; 95.48% (8 visits, first beat 33 edges after its request)
+     - 99.76%; 95.43% (60 visits, 32 edges)
+   * - Global-route R/C figures outside 5%
+     - 5 of 14
+     - 8 of 14
+
+Missed targets and open items
+-----------------------------
+
+- Project checks: ``check-chains``, ``check-hold-cells`` and ``check-rc`` fail
+  (``project_checks_1_4``).
+- Chain 0's first flop lies 182.4 um from ``scan_in[0]``, against 150 um
+  (``scan_port_reach``).
+- 2,402 hold cells pad data inputs, against release 1.3's 1,933 (``hold_cells_classes``).
+- Block power is 103.17 mW, 0.01 mW over release 1.3's 103.16 mW, which the plan of the layout
+  change set as its bound (``block_power_1_4``).
+- Global-route R and C miss 5% on 8 of 14 figures (``rc_correlation``).
+
+The README lists the known weaknesses beside them.
+
+Not run
+-------
+
+- ``make model`` on this commit. The protocol models leave out the resets and were not changed.
+- An IR sweep over bump landing phases on the routed layout.
+- The metal-only ECO's flow at this commit: it is outside the build, and its last run on release
+  1.4's layout (r36) missed setup.
+- A gate-level run of the new reset and rate tests beyond the sign-off's ``gatesim``, which runs
+  every bench run on the synthesized and final netlists.
+
+Release 1.3
+===========
 
 Release 1.3 keeps the RTL and the metal-only fix of release 1.2 and rebuilds the layout with a
 smaller clock tree whose port skew is judged before the sign-off, clock estimates that agree with
@@ -29,7 +161,7 @@ patches, the testbench, the constraints and the sign-off configurations are thos
 8942081.
 
 Verdict
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +184,7 @@ misses, as listed below, so the ``make signoff`` target exits with an error afte
 passed.
 
 Changes since release 1.2
-=========================
+-------------------------
 
 - A leaf buffer of the register trees drives at most 32 registers within the tree builder's own
   span, and no wire between two cells of a tree is longer than 60 um, in one call to the builder.
@@ -92,7 +224,7 @@ Changes since release 1.2
 - The locked testbench is unchanged, and the lock check passes in both configurations.
 
 Main figures
-============
+------------
 
 Figures of run r29 are those of ``rop`` and equal ``rop_eco``'s where only one is given.
 
@@ -161,7 +293,7 @@ The tables in the hand-off notes and the flow bring-up record come from run r29,
 tables from the base's report.
 
 Missed targets and open items
-=============================
+-----------------------------
 
 - Project checks: ``check-rc`` fails, with 5 misses where release 1.3 allows at most 3
   (``project_checks_1_3``).
@@ -178,7 +310,7 @@ The row ``views_sdc`` of r24 was closed by r26, and release 1.2's rows ``block_p
 The README lists the known weaknesses beside them.
 
 Not run
-=======
+-------
 
 - ``make model`` on this commit. The protocol models have not changed since they last ran
   without error.
@@ -188,7 +320,7 @@ Not run
   served a fix.
 
 After the release
-=================
+-----------------
 
 - The base's finishing stage wrote its own timing report (``reports/timing_final.txt`` and the
   log's ``final:`` line) from an extraction that the layout tool does not hand to its timer, so
