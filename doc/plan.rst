@@ -4,9 +4,10 @@ pileus-ROP specification
 
 pileus-ROP is the fragment back end of one GPU slice. Every clock it takes one 2x2 quad from
 shader export, applies the depth texel, the alpha compare and fog, tests depth and stencil
-against an on-chip tile buffer, blends source-over and writes the result back. The tile buffer
-holds two 32x32-pixel tiles: the pipeline renders into one while a transfer engine stores the
-other to L2 and loads the next tile into it. Configuration arrives over a slow register ring.
+against an on-chip tile buffer, blends with the fixed-function alpha blend and writes the result
+back. The tile buffer holds two 32x32-pixel tiles: the pipeline renders into one while a
+transfer engine stores the other to L2 and loads the next tile into it. Configuration arrives
+over a slow register ring.
 The GPU carries 16 slices, 64 pixels per clock in all, so every square micron of this block is
 paid 16 times.
 
