@@ -1,7 +1,8 @@
 // Reset synchronizers of the clk and ring_clk domains.
-// Either pin empties the ring FIFO on both sides. The clk side holds the FIFO's reset until the
-// ring_clk side has shown, back through a synchronizer, that it has taken it, so that a pulse
-// shorter than a ring_clk period still resets the write side before the read side starts again.
+// Either pin empties the ring FIFO on both sides. The clk side holds the FIFO's reset on to the
+// ring_clk side until it has seen enough ring_clk edges for the write side to have taken it, so
+// that a pulse shorter than a ring_clk period still resets the write side before the read side
+// starts again, whatever an earlier reset left.
 module rop_resets (
   input  logic clk,
   input  logic ring_clk,
@@ -32,10 +33,21 @@ module rop_resets (
     .rst(ring_rst)
   );
 
-  // FIFO reset, clk side
+  // FIFO reset, clk side. The request from the pin synchronizer holds the read side, and the hold
+  // goes on to the ring_clk side, until four ring_clk edges have been seen after the request ended.
+  // The request lasts four clk cycles at least and the hold rises in its first, so the first of
+  // those edges comes no earlier than the hold's rise, within the margin of a synchronizer. The
+  // ring side's synchronizer then holds it from the third edge, whatever the first made of it,
+  // and the fourth clears the write pointer. Every later edge keeps the write side in reset until the hold's fall reaches
+  // it, so the read side starts against a cleared pointer that no write has moved since. The
+  // count starts again with each request and takes nothing from an earlier reset.
   logic fifo_request;
   logic fifo_hold;
-  logic fifo_taken;
+  logic ring_beat;
+  logic ring_beat_synced;
+  logic ring_beat_seen;
+  logic [2:0] ring_edges;
+  logic ring_edges_done;
 
   rop_reset_sync u_fifo_rd (
     .clk(clk),
@@ -44,8 +56,25 @@ module rop_resets (
     .rst(fifo_request)
   );
 
+  // ring_beat changes at every ring_clk edge outside the ring side's pin reset, so each change
+  // that the clk side sees stands for at least one edge
+  rop_sync u_beat_sync (
+    .clk(clk),
+    .rst(1'b0),
+    .d(ring_beat),
+    .q(ring_beat_synced)
+  );
+
+  assign ring_edges_done = ring_edges == 3'd4;
+
   always_ff @(posedge clk) begin
-    fifo_hold <= fifo_request | (fifo_hold & ~fifo_taken);
+    ring_beat_seen <= ring_beat_synced;
+    if (fifo_request) begin
+      ring_edges <= 3'd0;
+    end else if ((ring_beat_synced != ring_beat_seen) && !ring_edges_done) begin
+      ring_edges <= ring_edges + 3'd1;
+    end
+    fifo_hold <= fifo_request | (fifo_hold & ~ring_edges_done);
   end
 
   assign fifo_rd_rst = scan_mode ? ~fifo_rst_n : (fifo_request | fifo_hold);
@@ -70,19 +99,9 @@ module rop_resets (
 
   assign fifo_wr_rst = scan_mode ? ~fifo_rst_n : (fifo_pin_rst | fifo_held);
 
-  // The answer goes back only from the edge after the hold arrived, once that edge has cleared
-  // the write pointer, or the read side could restart against the old one.
-  logic fifo_wr_cleared;
-
+  // The pin reset gives ring_beat a known value from the first reset on
   always_ff @(posedge ring_clk) begin
-    fifo_wr_cleared <= fifo_held;
+    ring_beat <= ~fifo_pin_rst & ~ring_beat;
   end
-
-  rop_sync u_taken_sync (
-    .clk(clk),
-    .rst(1'b0),
-    .d(fifo_wr_cleared),
-    .q(fifo_taken)
-  );
 
 endmodule
