@@ -122,23 +122,26 @@ set_max_delay 909 -ignore_clock_latency -from $entries -to [get_clocks clk]
 # No hold requirement on the entries, which are still for two clk cycles before they are read.
 set_false_path -hold -from $entries -to [get_clocks clk]
 
-# The FIFO's reset hand-shake. The clk side's hold crosses into a two-flop synchronizer of
-# ring_clk, and the ring side's answer crosses back into one of clk. Each is a single bit that
-# stays put for at least two ring_clk cycles, bounded to one clk period.
+# The FIFO's reset hold and the ring_clk edges that end it. The clk side's hold crosses into a
+# two-flop synchronizer of ring_clk, and a bit that the ring_clk side changes at every edge crosses
+# back into one of clk, where each change counts one edge. Each is a single bit, bounded to one clk
+# period, so that the first edge that the clk side counts comes no earlier than the hold's rise,
+# within a synchronizer's margin, and the hold is steady at the ring side's first stage by the
+# second.
 set fifo_hold [get_cells u_resets.fifo_hold*]
 set hold_sync [get_cells u_resets.u_hold_sync.first*]
-set fifo_held [get_cells u_resets.fifo_wr_cleared*]
-set taken_sync [get_cells u_resets.u_taken_sync.first*]
+set ring_beat [get_cells u_resets.ring_beat*]
+set beat_sync [get_cells u_resets.u_beat_sync.first*]
 
 # Hold into the ring side, one clk period.
 set_max_delay 909 -ignore_clock_latency -from $fifo_hold -to $hold_sync
 # The hold has no hold-time requirement in the ring side's synchronizer.
 set_false_path -hold -from $fifo_hold -to $hold_sync
 
-# The ring side's answer into the clk side, one clk period.
-set_max_delay 909 -ignore_clock_latency -from $fifo_held -to $taken_sync
-# The answer has no hold-time requirement in the clk side's synchronizer.
-set_false_path -hold -from $fifo_held -to $taken_sync
+# The ring side's edge bit into the clk side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $ring_beat -to $beat_sync
+# The edge bit has no hold-time requirement in the clk side's synchronizer.
+set_false_path -hold -from $ring_beat -to $beat_sync
 
 # COMMIT counts into the ring side. Gray-coded, and bounded to one clk period like the FIFO
 # pointers, so that a read over the ring never sees two bits of one step apart.

@@ -78,15 +78,15 @@ set_max_delay 8000 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 # The synchronizer takes the pin whenever it changes, so there is no hold requirement.
 set_false_path -hold -from $reset_ports
 
-# The FIFO reset's hand-shake and the COMMIT counts cross between the clocks into two-flop
-# synchronizers, as in functional mode. The shift never takes their D inputs, since scan_en holds
-# every scan flop on SI, so they keep the functional mode's bound of one clk period and no hold
-# requirement. The ring side's answer reaches its clk synchronizer on a bare wire, which read
-# -4.8 ps of hold at FF when timed as a shift path (run r38).
+# The FIFO reset's hold, the ring side's edge bit and the COMMIT counts cross between the clocks
+# into two-flop synchronizers, as in functional mode. The shift never takes their D inputs, since
+# scan_en holds every scan flop on SI, so they keep the functional mode's bound of one clk period
+# and no hold requirement, since a crossing that reaches its synchronizer on a bare wire can read
+# a hold miss at FF when it is timed as a shift path.
 set fifo_hold [get_cells u_resets.fifo_hold*]
 set hold_sync [get_cells u_resets.u_hold_sync.first*]
-set fifo_held [get_cells u_resets.fifo_wr_cleared*]
-set taken_sync [get_cells u_resets.u_taken_sync.first*]
+set ring_beat [get_cells u_resets.ring_beat*]
+set beat_sync [get_cells u_resets.u_beat_sync.first*]
 set commit_gray [get_cells u_cfg.u_banks.g_state*commits_gray*]
 set commit_sync [get_cells u_cfg.u_commit_sync.first*]
 
@@ -95,10 +95,10 @@ set_max_delay 909 -ignore_clock_latency -from $fifo_hold -to $hold_sync
 # The shift never takes the hold at D.
 set_false_path -hold -from $fifo_hold -to $hold_sync
 
-# The ring side's answer into the clk side, one clk period.
-set_max_delay 909 -ignore_clock_latency -from $fifo_held -to $taken_sync
-# The shift never takes the answer at D.
-set_false_path -hold -from $fifo_held -to $taken_sync
+# The ring side's edge bit into the clk side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $ring_beat -to $beat_sync
+# The shift never takes the edge bit at D.
+set_false_path -hold -from $ring_beat -to $beat_sync
 
 # Counts into the ring side, one clk period.
 set_max_delay 909 -ignore_clock_latency -from $commit_gray -to $commit_sync

@@ -44,18 +44,18 @@ reason = "reserved bits of the quad word, sent as zero and ignored by the specif
 scheme = "synchroniser"
 from = ["u_cfg.u_fifo.read_gray", "u_cfg.u_fifo.write_gray"]
 gated_by = ["u_resets.fifo_hold", "u_resets.u_hold_sync.second"]
-reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side; each side's synchronizer is cleared with its pointer by the FIFO's reset, which the clk side's hold and the ring side's copy of it (the hand-shake entry below) keep asserted"
+reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the other side; each side's synchronizer is cleared with its pointer by the FIFO's reset, which the clk side's hold and the ring side's copy of it (the hold entry below) keep asserted"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg.u_banks.g_state[*].commits_gray"]
 reason = "Gray-coded count of each bank's applied COMMITs, into a two-flop synchronizer of the ring side, read there over the ring"
 
-# FIFO reset hand-shake
+# FIFO reset hold
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_resets.fifo_hold", "u_resets.fifo_wr_cleared"]
-reason = "the clk side's hold of the FIFO reset into a two-flop synchronizer of ring_clk, and the ring side's answer, registered once the hold has cleared its write pointer, back into one of clk, which ends the hold"
+from = ["u_resets.fifo_hold", "u_resets.ring_beat"]
+reason = "the clk side's hold of the FIFO reset into a two-flop synchronizer of ring_clk, and a bit that the ring side changes at every ring_clk edge back into one of clk, where each change counts an edge and the fourth edge counted after the reset ends the hold"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,7 +67,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them w
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each into two-flop synchronizers of its own domain and of the FIFO's two sides; the FIFO's clk side holds its reset until the ring_clk side has taken it, which the hand-shake entry above covers"
+reason = "asynchronous reset pins, each into two-flop synchronizers of its own domain and of the FIFO's two sides; the FIFO's clk side holds its reset on to the ring_clk side until it has counted four ring_clk edges after the reset, which the hold entry above covers"
 
 # The workload run gives the activity, over its sustained window, and the GPU's bumps feed the
 # grid (written by scripts/bumps.py from the final layout)
