@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""The top-level testbench on the RTL built for two lanes: sustained rate against the two-lane peak."""
+"""The top-level testbench on the RTL built for two lanes: sustained rate against the two-lane peak,
+and the reset runs, whose FIFO reset does not depend on the lane count, without errors."""
 
 import argparse
 import json
@@ -11,6 +12,7 @@ from pathlib import Path
 
 RATE_LIMIT_PCT = 95.0
 RUNS = {"workload": "quad_rate_pct", "one_layer": "one_layer_rate_pct"}
+RESET_RUNS = ["rst_core", "rst_ring"]
 
 # With two lanes a quad takes two clocks, and +lanes=2 has the testbench count its rates and
 # floors against that peak.
@@ -89,7 +91,7 @@ def main():
         if not path.is_file():
             fail(f"{path} does not exist")
     period = design["clocks"][0]["period_ns"]
-    for test in RUNS:
+    for test in [*RUNS, *RESET_RUNS]:
         if f"+test={test}" not in bench.get("plusargs", []):
             fail(f"{args.design} lists no run +test={test}")
 
@@ -101,7 +103,7 @@ def main():
         misses += not good
         print(f"{name} {value} {limit} {'PASS' if good else 'FAIL'}")
 
-    for test, figure in RUNS.items():
+    for test in [*RUNS, *RESET_RUNS]:
         command = shlex.split(args.simulator) + [str(path) for path in sources] + \
             [f"+test={test}", "+lanes=2", f"+period_ns={period}"]
         log = args.work / f"{test}.log"
@@ -111,6 +113,9 @@ def main():
             print(f"lanes2_bench: {test}: {line}")
         bad = len(outcome["other"]) + outcome["mismatches"] + (not outcome["retired"])
         result(f"lanes2_{test}_errors", bad, "=0", bad == 0)
+        if test in RESET_RUNS:
+            continue
+        figure = RUNS[test]
         if figure not in outcome["figures"]:
             fail(f"run {test} printed no FIGURE {figure}, log {log}")
         rate = outcome["figures"][figure]
