@@ -655,12 +655,14 @@ rising edge after the pin falls and ends at the second rising edge after it rise
 must run while the pin is low, and the pin must stay low for at least four cycles of its own
 clock.
 
-Either pin also resets both sides of the ring FIFO. The ``clk`` side holds that reset until the
-``ring_clk`` side has taken it and shown so back through a synchronizer, because a ``rst_n``
-pulse of four ``clk`` cycles can fall between two ``ring_clk`` edges. The FIFO therefore empties
-on both sides for every pulse of the minimum width, at any phase of ``ring_clk``. The node takes
-writes again at the latest from the sixth rising edge of ``ring_clk`` after the pin falls or the
-third after it rises, whichever is later.
+Either pin also resets both sides of the ring FIFO. Because a ``rst_n`` pulse of four ``clk``
+cycles can fall between two ``ring_clk`` edges, the ``clk`` side holds that reset on to the
+``ring_clk`` side until it has seen four ``ring_clk`` edges after its own reset has ended. It sees
+them through a synchronizer, as changes of a bit that the ``ring_clk`` side changes at every
+edge. Each pulse of either pin starts the count again, so the FIFO empties on both sides for
+every pulse of the minimum width, at any phase of ``ring_clk`` and however soon after an earlier
+reset. The node takes writes again at the latest from the tenth rising edge of ``ring_clk`` after
+the pin rises, counted from the last pulse where either pin falls again before then.
 
 .. list-table::
    :header-rows: 1

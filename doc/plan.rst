@@ -254,11 +254,16 @@ controls the reset.
 The ring FIFO's two sides are reset from the AND of both reset pins, so either reset empties the
 FIFO on both sides. Since each synchronizer samples the assertion too, a ``rst_n`` pulse of the
 minimum four ``clk`` cycles (3.6 ns) can fall between two ``ring_clk`` edges, and the write side
-alone would miss it. The ``clk`` side therefore holds the FIFO's reset until the ``ring_clk``
-side has taken it through a synchronizer and shown so back through another. The read side then
-never runs against an unreset write pointer, and the write side is released only after the read
-side, with both pointers at zero. The hold costs a few ``ring_clk`` cycles after a short pulse
-before the node takes writes again.
+alone would miss it. The ``clk`` side therefore holds the FIFO's reset on to the ``ring_clk`` side
+until it has counted four ``ring_clk`` edges after its own reset ended. The ``ring_clk`` side
+changes a bit at every edge outside its pin reset, and the ``clk`` side counts the changes that
+its synchronizer shows. The count is cleared by every reset and takes no answer that an earlier
+reset may have left, so a second pulse soon after a first is held like any other. The hold's
+synchronizer holds it by the third counted edge, the fourth clears the write pointer, and the
+write side stays in reset until the hold's fall reaches it. The read side then never runs
+against a write pointer that was not cleared after its own reset, and the write side is released
+only after the read side, with both pointers at zero. The hold costs up to ten ``ring_clk``
+cycles after the pin rises before the node takes writes again.
 
 After ``ring_rst_n`` alone the command processor must resend what the FIFO lost, but the reset
 also clears FIFO_LEVEL, so it cannot tell a COMMIT that was applied from one lost in the FIFO. The
