@@ -450,3 +450,16 @@ decided something.
        byte for byte; 2,431 hold cells, 28 on scan inputs; one-layer rate 95.43% on 60 visits;
        check-chains (chain 0's port reach), check-hold-cells (data inputs) and check-rc (8 misses)
        fail (*r39: release run 1.4*)
+   * - r40
+     - 2493d36
+     - release
+     - +35.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - release 1.5 recorded: SIGNOFF PASS for ``rop`` with --record and --release; the FIFO reset
+       held by counted ``ring_clk`` edges, 1,158 reset pairs pass in each of ``rst_core`` and
+       ``rst_ring``; 2,672 hold cells, 32 on scan inputs; check-hold-cells (data inputs, other
+       logic), check-rc (6 misses) and check-views (one SDC slack item) fail (*r40: release run
+       1.5*)
