@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 284.1
-     - 212.9
-     - 172.3
+     - 270.3
+     - 202.0
+     - 163.6
    * - ``ring_clk``
-     - 281.7
-     - 209.6
-     - 167.8
+     - 261.6
+     - 194.7
+     - 155.9

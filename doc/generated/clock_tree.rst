@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,31 +12,31 @@
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 276.2
-     - 22.4 (9,826 registers)
-     - 20.8 (9,826 registers)
-     - 151.4 to 169.3
-     - 115.4
+     - 263.6
+     - 18.4 (9,830 registers)
+     - 17.4 (9,830 registers)
+     - 151.4 to 169.8
+     - 102.7
    * - ``clk``
      - FF
-     - 164.0
-     - 11.2 (9,826 registers)
-     - 9.3 (9,826 registers)
-     - 89.8 to 106.5
-     - 65.3
+     - 156.2
+     - 19.2 (9,830 registers)
+     - 18.3 (9,830 registers)
+     - 89.8 to 106.9
+     - 57.4
    * - ``ring_clk``
      - SS
-     - 277.9
+     - 258.6
      - not measured
      - not measured
      -
      -
    * - ``ring_clk``
      - FF
-     - 162.7
+     - 151.7
      - not measured
      - not measured
      -
      -
 
-The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.1 to 34.0 ps at TT over the 32 macro clock pins.
+The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.2 to 34.5 ps at TT over the 32 macro clock pins.

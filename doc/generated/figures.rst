@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,21 +11,21 @@
    * - Core
      - 181.44 x 120.96 um
    * - Cells after synthesis
-     - 47,172
+     - 47,231
    * - Placed cells, with tree, repair, hold and tap cells
-     - 52,240
+     - 52,735
    * - Registers
-     - 11,289
+     - 11,293
    * - Cell area, register-file area
-     - 8,381.6 um2, 4,494.3 um2
+     - 8,416.1 um2, 4,494.3 um2
    * - Utilization of the core
-     - 59.3%
+     - 59.4%
    * - Signal wire, vias
-     - 450.8 mm, 558,197
+     - 448.4 mm, 560,987
    * - Router and DRC violations
      - 0, 0
    * - Clock latency, clock skew, port skew
-     - 284.1 ps, 31.9 ps, 20.9 ps
+     - 270.3 ps, 32.5 ps, 20.4 ps
    * - Sustained rate, two layers per tile (window, whole stream)
      - 99.8%, 86.2%
    * - Sustained rate, one layer per tile (window, whole stream)

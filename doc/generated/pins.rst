@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,14 +14,20 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 91.66
-   * - ``stat_stall_hazard``
+     - 0.78 to 92.43
+   * - ``stat_retire``
      - output
      - west
      - M4
      - 1
-     - 81.13
-   * - ``stat_stall_tile``
+     - 80.84
+   * - ``quad_valid``
+     - input
+     - west
+     - M6
+     - 1
+     - 81.42
+   * - ``stat_stall_hazard``
      - output
      - west
      - M4
@@ -32,31 +38,25 @@
      - west
      - M4
      - 1
-     - 83.05
-   * - ``quad_valid``
-     - input
-     - west
-     - M4
-     - 1
-     - 83.15
-   * - ``stat_flush_done``
+     - 81.61
+   * - ``stat_stall_tile``
      - output
      - west
      - M4
      - 1
-     - 85.74
+     - 81.80
    * - ``stat_idle``
      - output
      - west
      - M4
      - 1
-     - 86.51
-   * - ``stat_retire``
+     - 83.05
+   * - ``stat_flush_done``
      - output
      - west
      - M6
      - 1
-     - 88.59
+     - 86.93
    * - ``scan_in``
      - input
      - north
@@ -68,49 +68,49 @@
      - north
      - M5, M7
      - 32
-     - 49.07 to 64.66
+     - 52.04 to 60.82
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 51.95 to 66.06
+     - 54.16 to 62.10
    * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 53.10
-   * - ``ring_in_valid``
-     - input
-     - north
-     - M7
-     - 1
-     - 63.76
-   * - ``scan_en``
-     - input
-     - north
-     - M5
-     - 1
-     - 64.72
+     - 54.35
    * - ``ring_out_valid``
      - output
      - north
+     - M7
+     - 1
+     - 57.10
+   * - ``ring_in_valid``
+     - input
+     - north
      - M5
      - 1
-     - 64.81
+     - 57.32
    * - ``ring_rst_n``
      - input
      - north
      - M5
      - 1
-     - 65.29
+     - 64.33
    * - ``rst_n``
      - input
      - north
-     - M7
+     - M5
      - 1
-     - 65.30
+     - 64.43
+   * - ``scan_en``
+     - input
+     - north
+     - M5
+     - 1
+     - 66.16
    * - ``scan_out``
      - output
      - north
@@ -134,43 +134,43 @@
      - east
      - M4, M6
      - 256
-     - 42.92 to 88.34
+     - 40.85 to 88.34
    * - ``l2_req_data``
      - output
      - east
      - M4, M6
      - 256
-     - 43.79 to 74.32
+     - 44.65 to 72.49
    * - ``l2_req_valid``
      - output
      - east
      - M6
      - 1
-     - 83.98
-   * - ``l2_req_load``
-     - output
-     - east
-     - M6
-     - 1
-     - 84.37
+     - 84.62
    * - ``l2_req_addr``
      - output
      - east
      - M4, M6
      - 27
-     - 84.40 to 88.33
+     - 84.68 to 88.21
+   * - ``l2_req_load``
+     - output
+     - east
+     - M4
+     - 1
+     - 84.88
    * - ``l2_rsp_credit``
      - output
      - east
-     - M6
+     - M4
      - 1
-     - 84.50
+     - 85.26
    * - ``l2_rsp_valid``
      - input
      - east
-     - M6
+     - M4
      - 1
-     - 87.70
+     - 86.99
    * - ``l2_req_credit``
      - input
      - east

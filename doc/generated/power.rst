@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,14 +11,14 @@
    * - of it in the register files
      - 71.1 mW
    * - internal, switching, leakage
-     - 47.0, 14.0, 2.17 mW
+     - 47.1, 14.0, 2.18 mW
    * - clock network
-     - 5.9 mW
+     - 5.8 mW
    * - Static IR drop, VDD
-     - 1.1561 % (at most 3), 8.09 mV at u_tile_buffer.u_slot0_c3.u_macro (145.606, 106.464)
+     - 1.1546 % (at most 3), 8.08 mV at u_tile_buffer.u_slot0_c3.u_macro (145.606, 106.464)
    * - Feed of VDD
      - 54 points on M9 straps under 15 bumps
    * - Static IR drop, VSS
-     - 0.91986 % (at most 3), 6.44 mV at u_tile_buffer.u_slot0_c2.u_macro (127.246, 106.08)
+     - 0.91886 % (at most 3), 6.43 mV at u_tile_buffer.u_slot0_c2.u_macro (127.246, 106.08)
    * - Feed of VSS
      - 54 points on M9 straps under 15 bumps

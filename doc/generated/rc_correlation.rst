@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 60,738
-     - 1,810.5
-     - 1,745.9
-     - +3.7
+     - 62,216
+     - 1,807.8
+     - 1,786.2
+     - +1.2
      - yes
-     - 13,617.2
-     - 12,957.4
-     - +5.1
-     - **no**
+     - 13,600.1
+     - 13,437.5
+     - +1.2
+     - yes
    * - M3
-     - 95,014
-     - 3,232.0
-     - 2,913.7
-     - +10.9
+     - 96,638
+     - 3,216.6
+     - 2,968.7
+     - +8.4
      - **no**
-     - 17,667.1
-     - 15,223.0
-     - +16.1
+     - 17,582.2
+     - 15,941.3
+     - +10.3
      - **no**
    * - M4
-     - 102,908
-     - 1,899.5
-     - 1,839.6
-     - +3.3
+     - 102,038
+     - 1,889.2
+     - 1,823.1
+     - +3.6
      - yes
-     - 18,553.0
-     - 19,136.8
-     - -3.1
+     - 18,440.1
+     - 18,493.5
+     - -0.3
      - yes
    * - M5
-     - 80,567
-     - 1,435.6
-     - 1,528.7
-     - -6.1
-     - **no**
-     - 15,019.3
-     - 16,367.1
-     - -8.2
+     - 77,288
+     - 1,402.3
+     - 1,465.9
+     - -4.3
+     - yes
+     - 14,622.5
+     - 15,457.8
+     - -5.4
      - **no**
    * - M6
-     - 70,267
-     - 954.1
-     - 825.2
-     - +15.6
+     - 70,721
+     - 976.7
+     - 831.2
+     - +17.5
      - **no**
-     - 13,227.3
-     - 12,101.7
-     - +9.3
+     - 13,751.2
+     - 12,252.4
+     - +12.2
      - **no**
    * - M7
-     - 41,953
-     - 580.8
-     - 518.9
-     - +11.9
+     - 40,148
+     - 559.1
+     - 495.9
+     - +12.7
      - **no**
-     - 7,261.1
-     - 7,545.7
-     - -3.8
+     - 7,009.1
+     - 7,227.2
+     - -3.0
      - yes
 
-Outside 5% in this run: M2 C +5.1%, M3 R +10.9%, M3 C +16.1%, M5 R -6.1%, M5 C -8.2%, M6 R +15.6%, M6 C +9.3%, M7 R +11.9%.
+Outside 5% in this run: M3 R +8.4%, M3 C +10.3%, M5 C -5.4%, M6 R +17.5%, M6 C +12.2%, M7 R +12.7%.

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +28.6
-     - +14.5
+     - +35.7
+     - +23.5
    * - func
      - TT
-     - +149.8
-     - +11.0
+     - +154.5
+     - +14.0
    * - func
      - FF
-     - +204.7
-     - +3.9
+     - +203.6
+     - +7.4
    * - shift
      - SS
-     - +768.4
-     - +23.5
+     - +779.2
+     - +26.4
    * - shift
      - TT
-     - +815.2
-     - +12.5
+     - +819.6
+     - +14.0
    * - shift
      - FF
-     - +840.4
-     - +3.9
+     - +842.1
+     - +5.9

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1688.9
+     - -1727.8
      - too much
    * - floorplan
      - 50
-     - -1546.2
+     - -1596.5
      - too much
    * - place
      - 40
-     - +44.3
-     - too little
+     - +37.4
+     - enough
    * - cts
      - 25
-     - +11.7
+     - +4.2
      - too much
    * - grt
      - 20
-     - -0.7
+     - -4.4
      - too much
    * - route
      - 0
-     - -0.6
+     - -0.5
      - enough

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r39-build/ (run r39, commit c8d463c). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1660.3
-     - -605452.3
-     - 14,227
-     - -1688.9
+     - -1692.2
+     - -859512.3
+     - 14,231
+     - -1727.8
    * - floorplan
-     - -1517.6
-     - -538721.2
-     - 14,232
-     - -1546.2
+     - -1560.8
+     - -781578.2
+     - 14,235
+     - -1596.5
    * - place
-     - 72.9
+     - 73.1
      - 0.0
-     - 36,819
-     - +44.3
+     - 36,830
+     - +37.4
    * - cts
-     - 40.3
+     - 39.9
      - 0.0
-     - 36,819
-     - +11.7
+     - 36,830
+     - +4.2
    * - grt
-     - 27.9
+     - 31.3
      - 0.0
-     - 36,819
-     - -0.7
+     - 36,830
+     - -4.4
    * - route
-     - 28.0
+     - 35.2
      - 0.0
-     - 36,819
-     - -0.6
+     - 36,830
+     - -0.5
    * - sign-off
-     - 28.6
+     - 35.7
      -
      -
      - 0.0
