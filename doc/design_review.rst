@@ -508,6 +508,40 @@ so the cap stays.
      - The sign-off's ``equiv`` and ``rtl`` checks on both layouts; the netlist after each step of
        the clock stage was checked on the development layout.
 
+Review of release 1.5
+=====================
+
+Release 1.5 mends one fault of release 1.4 at its ports, a ``rst_n`` pulse that follows another
+reset soon after, and lays the block out anew from the RTL. The finding gives the failing case,
+the fix and what covers it, with the figures of run r40, the release run on commit 2493d36.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H10
+     - Release 1.4 ended the ``clk`` side's hold of the FIFO reset on the level of the
+       ``ring_clk`` side's answer, which falls only a ``ring_clk`` edge and two ``clk`` edges
+       after the write side reopens. A ``rst_n`` pulse that came in that window was answered by
+       the earlier reset's answer and held only as long as its own request, so the read side
+       restarted before the write pointer was cleared, a write taken between the two resets was
+       applied and FIFO_LEVEL read 7.
+     - serious
+     - The ``clk`` side holds the reset until it has counted four ``ring_clk`` edges after its
+       own reset ended, as changes of a bit that the ``ring_clk`` side flips at every edge. Each
+       request clears the count, so no reset ends on what an earlier one left. The node takes
+       writes again at the latest from the tenth ``ring_clk`` edge after the last pulse rises.
+     - Benches ``rst_core`` and ``rst_ring``: 1,158 pairs each, ``rst_n`` after ``rst_n`` and
+       after ``ring_rst_n``, the second falling from the first one's rise to 48 ns after it in
+       steps of 0.25 ns, at three phases of ``ring_clk`` with COMMITs offered throughout.
+       Release 1.4's RTL misses one pair in each run, the mended RTL none; the two-lane check
+       runs both as well.
+
 Mutants
 =======
 

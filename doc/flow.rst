@@ -276,28 +276,29 @@ The port skew of runs r24, r26 and r29, on the same layout, at each stage:
 
 The clock stage passed its stop by 0.2 ps at SS. With the chains in tree order (release 1.4) the
 same tree read 25.0 ps at SS and stopped the flow, which led to the split of the B2 trunk below.
-In run r39 (commit c8d463c, release 1.4) the port skew is:
+In run r40 (commit 2493d36, release 1.5) the port skew is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage, run r39
+   * - Stage, run r40
      - Limit (ps)
      - SS (ps)
      - FF (ps)
      - Port register farthest from the mean
    * - clock stage, trial route
      - 25
-     - 22.4
-     - 11.2
-     - ``u_front.g_lane[3].u_lane.f7_color[19]`` (SS), ``u_tiles.u_rsp_fifo.g_entry[3].value[74]`` (FF)
+     - 18.4
+     - 19.2
+     - ``u_back.g_lane[3].u_lane.b1_base[9]`` at both corners
    * - route stage, extraction
      - 40
-     - 20.8
-     - 9.3
-     - ``u_front.g_lane[3].u_lane.f7_color[19]`` (SS), ``u_front.g_lane[3].u_lane.rd_color[14]`` (FF)
+     - 17.4
+     - 18.3
+     - ``u_back.g_lane[3].u_lane.b1_base[9]`` at both corners
 
-On release 1.3's RTL the same flow read 15.1 and 12.0 ps at the clock stage (run r33).
+On release 1.3's RTL the same flow read 15.1 and 12.0 ps at the clock stage (run r33), and on
+release 1.4's layout 22.4 and 11.2 ps (run r39).
 
 Gated trunks
 ------------
@@ -432,30 +433,31 @@ one of them is a B2 register behind the gated trunks (read from the run's arriva
 those runs the clock stage repaired hold on that estimate first, then on the trial route.
 
 Release 1.4 repairs hold at the clock stage once, on the trial route, and splits the B2 trunk.
-In run r39 (``make check-clock-estimate``):
+In run r40 (``make check-clock-estimate``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Estimate, run r39
+   * - Estimate, run r40
      - Mean (ps)
      - Spread (ps)
      - Least to largest (ps)
    * - clock stage, placement
-     - +0.3
-     - 16.6
-     - -7.1 to +9.5
+     - +1.2
+     - 25.9
+     - -17.1 to +8.8
    * - clock stage, trial route
-     - -0.4
-     - 6.7
-     - -4.1 to +2.7
-   * - global route (held to 10 ps and 20 ps)
-     - -0.1
+     - +0.3
      - 6.6
      - -3.3 to +3.3
+   * - global route (held to 10 ps and 20 ps)
+     - +0.3
+     - 6.5
+     - -3.3 to +3.2
 
-The split narrowed the placement estimate's spread from 32.9 to 16.6 ps, but it is not cured: it
-still reads registers 7.1 ps early. No hold repair runs on it. The clock stage's tables and
+The split narrowed the placement estimate's spread from 32.9 to 16.6 ps on release 1.4's layout
+(run r39), but it is not cured: on release 1.5's it spreads over 25.9 ps and reads registers
+17.1 ps early. No hold repair runs on it. The clock stage's tables and
 ``clock_arrivals_cts_placement.csv`` still come from it.
 
 Scan chains in tree order
@@ -485,7 +487,7 @@ The clock stage now stitches the chains again once the tree stands (``flow/scan_
   the lockup latch, and its 1,463 ``ring_clk`` flops follow in their own tree order. The latch is
   moved onto that flop's leaf net and placed beside it.
 - No segment ends on a synchronizer's first stage, and buffers that repair had put on the old
-  links are removed once they drive nothing (15 in r39).
+  links are removed once they drive nothing (12 in r40).
 - The old link to each ``scan_out`` is cut only at a buffer that feeds the port alone, through
   buffers and inverters. A repair buffer on the last flop's output may also drive logic, and a
   cut at its input handed that logic to the chain's new last flop: the sign-off's equivalence
@@ -495,14 +497,15 @@ The clock stage now stitches the chains again once the tree stands (``flow/scan_
 - The new order is recorded in ``cts/reports/scan_order.csv``, the port distances in
   ``scan_restitch.txt``, and every link's hold slack before the repair in ``scan_links.csv``.
 
-In run r39, 4 of the 11,282 links were under the 6 ps margin before the repair, all between
-leaves, the worst at +4.5 ps. After every repair 28 hold cells pad scan inputs, 11 of them on
-links from a ``scan_in`` port. The first flop of a chain lies 32.2 to 182.4 um from its
-``scan_in`` pin and the last 7.6 to 118.3 um from its ``scan_out`` pin, against 55.0 to 241.6 um
-and 45.1 to 177.2 um in release 1.3. ``make check-chains`` holds them to 150 um, and chain 0,
-whose stretch of the tree order lies in the response FIFO, misses it (``signoff/pending``,
-``scan_port_reach``). Each chain takes a stretch of the tree order, and the ports sit together
-in the north-west, so chains whose stretch lies far from them start far from them.
+In run r40, 8 of the 11,286 links were under the 6 ps margin before the repair, all between
+leaves, the worst at +0.1 ps. After every repair 32 hold cells pad scan inputs, 11 of them on
+links from a ``scan_in`` port. The first flop of a chain lies 31.8 to 123.8 um from its
+``scan_in`` pin and the last 10.9 to 66.1 um from its ``scan_out`` pin (``make check-chains``),
+against 55.0 to 241.6 um and 45.1 to 177.2 um in release 1.3. ``make check-chains`` holds them to
+150 um. Each chain takes a stretch of the tree order, and the ports sit together in the
+north-west, so chains whose stretch lies far from them start far from them: on release 1.4's
+layout the first flop of chain 0, whose stretch lay in the response FIFO, was 182.4 um from
+``scan_in[0]`` (run r39).
 
 ``make check-chains`` holds both final netlists to these rules and to the record, and
 ``make check-chains-mutants`` shows it failing on a netlist without the lockup latch and on one
@@ -517,7 +520,7 @@ clock stage), ``hold_clock_trial_*``, ``hold_route_setup_*`` and ``hold_route_*`
 hold-cells`` counts and classifies the hold cells of the final netlist by the endpoint that each
 pads, the stage that put it in and, for register endpoints, where the launch and capture clock
 paths part. ``make check-hold-cells`` holds the count to the release 1.4 targets against the
-baseline of release 1.3. In run r39:
+baseline of release 1.3. In runs r39 and r40:
 
 .. list-table::
    :header-rows: 1
@@ -525,30 +528,39 @@ baseline of release 1.3. In run r39:
    * - Hold cells
      - Release 1.3 (r32)
      - Run r39
+     - Run r40
    * - total
      - 6,696
      - 2,431
+     - 2,672
    * - scan inputs
      - 4,717
      - 28
+     - 32
    * - data inputs
      - 1,933
      - 2,402
+     - 2,633
    * - inputs of other logic
      - 4
      - 1
+     - 7
    * - several classes at once
      - 42
+     - 0
      - 0
    * - by stage
      - 5, 4,543, 2,135, 1, 12 (clock setup, clock placement, clock trial, route setup, route)
      - 2,431 at the clock stage's trial route, none at the route stage
+     - 2,672 at the clock stage's trial route, none at the route stage
 
-The data inputs rose. Of their cells 1,723 follow input ports in run r39, against 1,412 in r32.
+The data inputs rose. Of their cells 1,723 follow input ports in run r39 and 1,913 in r40,
+against 1,412 in r32.
 In run r33, on release 1.3's RTL, 961 of those padded the response FIFO's entries (579 in r32).
 On the trial route the eight entries of a FIFO read one input port a ps or two apart, and the
 repair pads them apart, about four cells to a port, where the repair on the placement estimate
-had put one cell before the fanout. Register launches rose from 516 to 663 (715 in r33). In r33,
+had put one cell before the fanout. Register launches rose from 516 to 663 in r39 and 683 in
+r40 (715 in r33). In r33,
 of the 290 that padded WR or ZT registers, 164 were launched by B2 registers, which arrived about
 20 ps earlier than in release 1.3 against the WR registers, and 126 by M1 registers. A trial that put one hold cell after each such
 input before the repair (601 cells) brought the clock stage's count to 1,828, but the route

@@ -18,9 +18,9 @@ and commit.
 Views
 =====
 
-The views are those of the one layout, ``rop``, which release 1.4 lays out anew from the RTL
-with release 1.2's read fix in it. Releases 1.2 and 1.3 handed over the layout after a metal-only
-ECO (``rop_eco``) instead. All views are written from the final database by ``make views``, one layout session
+The views are those of the one layout, ``rop``, which release 1.5 lays out anew from the RTL
+with release 1.2's read fix in it, as release 1.4 did. Releases 1.2 and 1.3 handed over the
+layout after a metal-only ECO (``rop_eco``) instead. All views are written from the final database by ``make views``, one layout session
 for each corner in the functional mode (``func``), and after it one session for each mode
 (``func`` and the scan shift mode ``shift``) and corner that writes that corner's constraints.
 Each session loads that corner's Liberty alone and reads the mode's constraints without their
@@ -191,7 +191,7 @@ tie net, the flop's clock on a clock net and its outputs driving nothing. On the
 every row site must have a group of free cells within 20 um, Manhattan to the group's farthest
 cell. After a fix, the cells in use must be exactly those that the edit's log names, every cell
 type with no cell spent must still have a free cell within 20 um of every row site, and the
-reach of a spent type is reported. Release 1.4 spends no spare cell. ``make check-spares``
+reach of a spent type is reported. Releases 1.4 and 1.5 spend no spare cell. ``make check-spares``
 measured the layout of run |run|:
 
 .. list-table::
@@ -313,8 +313,8 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 .. include:: generated/pending.rst
 
-The list above is that of commit c8d463c, as the run read it. The commit that records run r39
-brought ``signoff/pending`` up to date with r39's figures, and it holds the rows as they stand.
+The list above is that of commit 2493d36, as the run read it. The commit that records run r40
+brought ``signoff/pending`` up to date with r40's figures, and it holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 
@@ -333,13 +333,16 @@ These are known as well:
   routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
-  first is met only when the R/C table above shows no miss. In run r39 it misses 8 of 14
-  figures, and a factor below 1, which six of them would need, is barred.
+  first is met only when the R/C table above shows no miss. In run r40 it misses 6 of 14
+  figures, and a factor below 1, which five of them would need, is barred.
 - The check of these views against the final database (``make check-views``)
   compares every port group of each corner's model against the flat block within 5 ps, and each
   mode's SDC at each corner against the sign-off's WNS within 2 ps. In runs r29 and r39 the
   models pass every port group and all 24 SDC slack items lie within 2 ps, where r24's single
-  SDC for all corners missed 2 by 0.3 ps.
+  SDC for all corners missed 2 by 0.3 ps. In run r40 the models pass every port group, and the
+  functional SDC's hold WNS at SS lies 2.23 ps below the sign-off's, since its input budgets
+  count from another register near the mean clock arrival (``signoff/pending``,
+  ``views_sdc_hold``); the other 23 items lie within 2 ps.
 
   - The check compares the worst port of each group only. On the views rebuilt from r23's ECO
     layout, ``scan_in[0]`` was 6.7 ps off while the group showed 5.4 ps.

@@ -1,6 +1,129 @@
 =======================
-pileus-ROP release 1.4
+pileus-ROP release 1.5
 =======================
+
+Release 1.5 mends one fault that release 1.4 shows at its ports, a ``rst_n`` pulse soon after an
+earlier reset of either pin, and lays the block out anew from the RTL. It was signed off in run
+r40: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2493d36 into an empty
+build folder, followed by ``signoff run --release`` for ``signoff/rop.toml`` on the same build.
+Releases are named here by their commits: 1.5 is 2493d36, 1.4 is c8d463c, 1.3 is 7704903, 1.2 is
+8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rop``
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 29 checks passed
+
+The project's own checks (``make checks``) ran once in the same target. Three fail, so the
+``make signoff`` target exits with an error after the sign-off passed: ``check-rc`` (6 of 14 R/C
+figures outside 5%), ``check-hold-cells`` (2,633 hold cells on data inputs and 7 on other logic,
+against release 1.3's 1,933 and 4) and ``check-views`` (the functional hand-off SDC's hold WNS at
+SS 2.23 ps below the sign-off's, against 2 ps). The other eleven pass: scan shift with the 32
+register-file clock pins, the chain rules, the chain check's two mutants, the four-state reset
+check, the SLVT share, stage WNS, the two-lane bench with its reset runs, the register-file clock
+gating against release 1.1's read rule, the spare reach, the clock estimate and the pins on
+tracks.
+
+Changes since release 1.4
+-------------------------
+
+- RTL: the ``clk`` side holds the ring FIFO's reset on to the ``ring_clk`` side until it has
+  counted four ``ring_clk`` edges after its own reset ended, seen as the changes of a bit that
+  the ``ring_clk`` side flips at every edge outside its pin reset (``rop_resets``). Each reset
+  clears the count. The answer that release 1.4 took back from the ``ring_clk`` side, which could
+  still stand from the reset before, is gone.
+- Interface and plan: every pulse of either pin empties the FIFO however soon after an earlier
+  reset, and the node takes writes again at the latest from the tenth ``ring_clk`` edge after the
+  last pulse rises. The specification's opening paragraph names the fixed-function alpha blend.
+- Testbench: ``rst_core`` and ``rst_ring`` each end with 1,158 pairs of resets, ``rst_n`` after
+  ``rst_n`` and after ``ring_rst_n``, with the second pulse from the first one's rise to 48 ns
+  after it in steps of 0.25 ns, at three phases of ``ring_clk``, and COMMITs offered back to back
+  from the first fall or a cycle later. After each pair FIFO_LEVEL must read 0 and four uncovered
+  quads must wait for a new COMMIT. The two-lane check runs ``rst_core`` and ``rst_ring`` as well.
+- Constraints and sign-off configuration: the edge bit's crossing takes the answer's place in
+  both modes' SDCs and in the crossing entries, with reasons that describe the count.
+- Layout: a new run from the RTL with the flow of release 1.4, unchanged.
+
+Faults found on release 1.4's RTL
+---------------------------------
+
+With the release 1.5 testbench, release 1.4's RTL misses one pair in each run: ``rst_n`` 17.50 ns
+after ``rst_n``, and ``rst_n`` 9.25 ns after ``ring_rst_n``; both read FIFO_LEVEL 7 and retire
+the four quads with no COMMIT. On the two-lane RTL its ``rst_ring`` run fails as well. Release
+1.5's RTL passes every pair in both runs and on the two-lane RTL.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (r39)
+     - Release 1.5 (r40)
+   * - Setup WNS at SS; hold WNS
+     - +28.6 ps; +3.9 ps at FF
+     - +35.7 ps; +5.9 ps at FF
+   * - Power on the workload at TT: block; register files; clock network
+     - 103.17; 71.14; 5.89 mW
+     - 103.23; 71.13; 5.82 mW
+   * - Standard-cell area; placed cells
+     - 8,381.6 um2; 52,240
+     - 8,416.1 um2; 52,735
+   * - Hold cells in the final netlist; on scan inputs
+     - 2,431; 28
+     - 2,672; 32
+   * - Port skew of ``clk`` at the clock stage, SS; at sign-off, worst corner
+     - 22.4 ps; 20.9 ps
+     - 18.4 ps; 20.4 ps
+   * - Static IR drop
+     - 1.16%
+     - 1.15%
+   * - Sustained rate, two layers; one layer
+     - 99.76%; 95.43%
+     - 99.76%; 95.43%
+   * - Global-route R/C figures outside 5%
+     - 8 of 14
+     - 6 of 14
+
+Missed targets and open items
+-----------------------------
+
+- Project checks: ``check-hold-cells``, ``check-rc`` and ``check-views`` fail
+  (``project_checks_1_4``).
+- 2,633 hold cells pad data inputs and 7 other logic, against release 1.3's 1,933 and 4
+  (``hold_cells_classes``).
+- The functional hand-off SDC at SS reads a hold WNS of 21.24 ps against the sign-off's
+  23.47 ps, since its input budgets count from another register near the mean clock arrival
+  (``views_sdc_hold``).
+- Standard-cell area is 8,416.1 um2, over release 1.4's target of 8,400 um2 (``cell_area_1_4``).
+- Block power is 103.23 mW, 0.07 mW over release 1.3's 103.16 mW, which release 1.4's plan set
+  as its bound (``block_power_1_4``).
+- Global-route R and C miss 5% on 6 of 14 figures (``rc_correlation``).
+
+Chain 0's port reach, listed in release 1.4 (``scan_port_reach``), is met on this layout: every
+chain end lies within 123.8 um of its port. The README lists the known weaknesses beside them.
+
+Not run
+-------
+
+- ``make model`` on this commit. The protocol models leave out the resets and were not changed.
+- An IR sweep over bump landing phases on the routed layout.
+- The metal-only ECO's flow at this commit: it is outside the build and runs at commit 7704903.
+- A gate-level run of the reset pairs beyond the sign-off's ``gatesim``, which runs every bench
+  run on the synthesized and final netlists.
+- A simulation of metastability in the FIFO reset's synchronizers.
+
+Release 1.4
+===========
 
 Release 1.4 mends three faults that release 1.3 shows at its ports and lays the block out anew
 from the RTL. A ``rst_n`` pulse of the minimum four ``clk`` cycles now resets both sides of the
