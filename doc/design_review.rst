@@ -536,6 +536,9 @@ the fix and what covers it, with the figures of run r40, the release run on comm
        own reset ended, as changes of a bit that the ``ring_clk`` side flips at every edge. Each
        request clears the count, so no reset ends on what an earlier one left. The node takes
        writes again at the latest from the tenth ``ring_clk`` edge after the last pulse rises.
+       The RTL's other resets were read for the same fault: the pin synchronizers hold nothing
+       beyond their two flops, the ring node, the banks and the ``clk`` units start from their
+       reset values whatever came before, and the COMMIT counts are cleared by ``rst_n`` alone.
      - Benches ``rst_core`` and ``rst_ring``: 1,158 pairs each, ``rst_n`` after ``rst_n`` and
        after ``ring_rst_n``, the second falling from the first one's rise to 48 ns after it in
        steps of 0.25 ns, at three phases of ``ring_clk`` with COMMITs offered throughout.

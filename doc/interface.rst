@@ -658,10 +658,10 @@ clock.
 Either pin also resets both sides of the ring FIFO. Because a ``rst_n`` pulse of four ``clk``
 cycles can fall between two ``ring_clk`` edges, the ``clk`` side holds that reset on to the
 ``ring_clk`` side until it has seen four ``ring_clk`` edges after its own reset has ended. It sees
-them through a synchronizer, as changes of a bit that the ``ring_clk`` side changes at every
-edge. Each pulse of either pin starts the count again, so the FIFO empties on both sides for
-every pulse of the minimum width, at any phase of ``ring_clk`` and however soon after an earlier
-reset. The node takes writes again at the latest from the tenth rising edge of ``ring_clk`` after
+them through a synchronizer, as changes of a bit that the ``ring_clk`` side flips at every edge
+outside its own synchronized reset. Each pulse of either pin starts the count again, so the FIFO
+empties on both sides for every pulse of the minimum width, at any phase of ``ring_clk`` and
+however soon after an earlier reset. The node takes writes again at the latest from the tenth rising edge of ``ring_clk`` after
 the pin rises, counted from the last pulse where either pin falls again before then.
 
 .. list-table::
