@@ -661,8 +661,8 @@ cycles can fall between two ``ring_clk`` edges, the ``clk`` side holds that rese
 them through a synchronizer, as changes of a bit that the ``ring_clk`` side flips at every edge
 outside its own synchronized reset. Each pulse of either pin starts the count again, so the FIFO
 empties on both sides for every pulse of the minimum width, at any phase of ``ring_clk`` and
-however soon after an earlier reset. The node takes writes again at the latest from the tenth rising edge of ``ring_clk`` after
-the pin rises, counted from the last pulse where either pin falls again before then.
+however soon after an earlier reset. The node takes writes again at the latest from the tenth
+rising edge of ``ring_clk`` after the last rise of either pin.
 
 .. list-table::
    :header-rows: 1

@@ -263,7 +263,7 @@ synchronizer holds it by the third counted edge, the fourth clears the write poi
 write side stays in reset until the hold's fall reaches it. The read side then never runs
 against a write pointer that was not cleared after its own reset, and the write side is released
 only after the read side, with both pointers at zero. The hold costs up to ten ``ring_clk``
-cycles after the pin rises before the node takes writes again.
+cycles after the last rise of either pin before the node takes writes again.
 
 After ``ring_rst_n`` alone the command processor must resend what the FIFO lost, but the reset
 also clears FIFO_LEVEL, so it cannot tell a COMMIT that was applied from one lost in the FIFO. The
