@@ -143,9 +143,13 @@ set_max_delay 909 -ignore_clock_latency -from $ring_beat -to $beat_sync
 # The edge bit has no hold-time requirement in the clk side's synchronizer.
 set_false_path -hold -from $ring_beat -to $beat_sync
 
-# COMMIT counts into the ring side. Gray-coded, and bounded to one clk period like the FIFO
-# pointers, so that a read over the ring never sees two bits of one step apart.
-set commit_gray [get_cells u_cfg.u_banks.g_state*commits_gray*]
+# COMMIT counts into the ring side, with the bit that makes the node read 0 around their clear by
+# rst. Between resets each count is Gray-coded and moves one bit per step. The clear, which can
+# move several bits at once, comes two clk edges after the bit rises, and the bit falls two edges
+# after the last clear. Each path is bounded to one clk period like the FIFO pointers, so that
+# the bits of one step reach the synchronizer within one capture period of each other, and the
+# bit's rise lands there a clk period ahead of the clear and its fall a period after it.
+set commit_gray [get_cells {u_cfg.u_banks.g_state*commits_gray* u_cfg.u_banks.commits_hidden*}]
 set commit_sync [get_cells u_cfg.u_commit_sync.first*]
 
 # Counts into the ring side, one clk period.

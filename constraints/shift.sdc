@@ -78,16 +78,17 @@ set_max_delay 8000 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 # The synchronizer takes the pin whenever it changes, so there is no hold requirement.
 set_false_path -hold -from $reset_ports
 
-# The FIFO reset's hold, the ring side's edge bit and the COMMIT counts cross between the clocks
-# into two-flop synchronizers, as in functional mode. The shift never takes their D inputs, since
-# scan_en holds every scan flop on SI, so they keep the functional mode's bound of one clk period
+# The FIFO reset's hold, the ring side's edge bit, and the COMMIT counts with the bit that hides
+# them around their clear, cross between the clocks into two-flop synchronizers, as in
+# functional mode. The shift never takes their D inputs, since scan_en holds every scan flop on
+# SI, so they keep the functional mode's bound of one clk period
 # and no hold requirement, since a crossing that reaches its synchronizer on a bare wire can read
 # a hold miss at FF when it is timed as a shift path.
 set fifo_hold [get_cells u_resets.fifo_hold*]
 set hold_sync [get_cells u_resets.u_hold_sync.first*]
 set ring_beat [get_cells u_resets.ring_beat*]
 set beat_sync [get_cells u_resets.u_beat_sync.first*]
-set commit_gray [get_cells u_cfg.u_banks.g_state*commits_gray*]
+set commit_gray [get_cells {u_cfg.u_banks.g_state*commits_gray* u_cfg.u_banks.commits_hidden*}]
 set commit_sync [get_cells u_cfg.u_commit_sync.first*]
 
 # Hold into the ring side, one clk period.

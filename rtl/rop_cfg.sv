@@ -30,7 +30,10 @@ module rop_cfg (
   cfg_write_t head;
   logic pop;
   logic [1:0][2:0] commit_gray;
+  logic commits_hidden;
   logic [1:0][2:0] commit_gray_synced;
+  logic commits_hidden_synced;
+  logic [1:0][2:0] commit_gray_shown;
 
   rop_ring_node u_node (
     .clk(ring_clk),
@@ -44,19 +47,22 @@ module rop_cfg (
     .push_entry(push_entry),
     .push_room(push_room),
     .fifo_level(fifo_level),
-    .commit_gray(commit_gray_synced)
+    .commit_gray(commit_gray_shown)
   );
 
   // COMMIT counts into the ring side. They are not reset there, so that a read in the first
-  // cycle after ring_rst_n already returns the clk side's count.
+  // cycle after ring_rst_n already returns the clk side's count. While the clk side hides the
+  // counts around their clear by rst, the node reads Gray 0, which is the count 0.
   rop_sync #(
-    .W(6)
+    .W(7)
   ) u_commit_sync (
     .clk(ring_clk),
     .rst(1'b0),
-    .d(commit_gray),
-    .q(commit_gray_synced)
+    .d({commits_hidden, commit_gray}),
+    .q({commits_hidden_synced, commit_gray_synced})
   );
+
+  assign commit_gray_shown = commits_hidden_synced ? '0 : commit_gray_synced;
 
   rop_cfg_fifo u_fifo (
     .wr_clk(ring_clk),
@@ -87,7 +93,8 @@ module rop_cfg (
     .cfg0(cfg0),
     .cfg1(cfg1),
     .bank_committed(bank_committed),
-    .commit_gray(commit_gray)
+    .commit_gray(commit_gray),
+    .commits_hidden(commits_hidden)
   );
 
 endmodule

@@ -16,7 +16,8 @@ module rop_cfg_banks (
   output rop_pkg::bank_cfg_t    cfg0,
   output rop_pkg::bank_cfg_t    cfg1,
   output logic [1:0]            bank_committed,
-  output logic [1:0][2:0]       commit_gray
+  output logic [1:0][2:0]       commit_gray,
+  output logic                  commits_hidden
 );
 
   import rop_pkg::RANGE_COUNT;
@@ -77,6 +78,21 @@ module rop_cfg_banks (
     assign address_hit[RANGE + k] = head.address == REG_RANGE0 + 8'(k);
   end
 
+  // A reset takes the COMMIT counts to zero in one step, which can change several bits of their
+  // Gray code at once. The ring side reads 0 while commits_hidden is 1, so the counts are cleared
+  // only two edges after it rises, once its change has reached the ring side's synchronizer ahead
+  // of theirs, and it falls only two edges after the last clear. A read over the ring therefore
+  // returns the count before the reset or 0, and never a mix of the two.
+  logic [2:0] reset_seen;
+  logic commits_clear;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= {reset_seen[1:0], rst};
+    commits_hidden <= rst | (|reset_seen);
+  end
+
+  assign commits_clear = reset_seen[1];
+
   // bank states
   for (genvar b = 0; b < 2; b++) begin : g_state
     logic commit;
@@ -100,15 +116,17 @@ module rop_cfg_banks (
       end
     end
 
-    // COMMITs applied since rst, Gray-coded for the ring side's synchronizer
+    // COMMITs applied since rst, Gray-coded for the ring side's synchronizer. None is counted
+    // while rst is 1. In functional mode none is applied while the clear lasts after it, because
+    // the ring FIFO's read side stays in reset for longer.
     logic [2:0] commits;
     logic [2:0] commits_gray;
 
     always_ff @(posedge clk) begin
-      if (rst) begin
+      if (commits_clear) begin
         commits <= '0;
         commits_gray <= '0;
-      end else if (commit) begin
+      end else if (commit && !rst) begin
         commits <= commits + 3'd1;
         commits_gray <= (commits + 3'd1) ^ ((commits + 3'd1) >> 1);
       end

@@ -44,7 +44,10 @@ module rop_cfg_fifo (
                                read_gray_synced[2] ^ read_gray_synced[1] ^ read_gray_synced[0]};
   assign full = write_gray == {~read_gray_synced[2:1], read_gray_synced[0]};
   assign push_room = ~full & ~wr_rst;
-  assign level = write_binary - read_binary_synced;
+  // The read side's reset clears its pointer, which can change several bits at once and reach
+  // the write side before the write side's own reset. The write side is in reset from the cycle
+  // in which its synchronizer can show that change, and level reads 0 in reset.
+  assign level = wr_rst ? 3'd0 : write_binary - read_binary_synced;
 
   always_ff @(posedge wr_clk) begin
     if (wr_rst) begin

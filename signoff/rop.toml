@@ -48,8 +48,8 @@ reason = "Gray-coded FIFO pointers, each into a two-flop synchronizer of the oth
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg.u_banks.g_state[*].commits_gray"]
-reason = "Gray-coded count of each bank's applied COMMITs, into a two-flop synchronizer of the ring side, read there over the ring"
+from = ["u_cfg.u_banks.g_state[*].commits_gray", "u_cfg.u_banks.commits_hidden"]
+reason = "count of each bank's applied COMMITs, Gray-coded so that between resets each step moves one bit, and a bit that makes the ring side read 0 from two clk edges before rst clears the counts to two edges after, so that the clear's step of several bits is never read; all into one two-flop synchronizer of the ring side, read there over the ring"
 
 # FIFO reset hold
 [[crossing]]
