@@ -577,12 +577,14 @@ Packets with ``ack`` set pass unchanged.
 
 A read returns the last value that the node accepted for that register and bank, whether or not
 it has been applied yet, or 0 for a register never written since ``ring_rst_n``. Register 0x40
-reads the number of writes waiting in the FIFO (0 to 4) in bits 2:0, and reads 0 once every
+reads the number of writes waiting in the FIFO (0 to 4) in bits 2:0. It reads 0 once every
 accepted write has been applied, so a command processor that reads 0 after a COMMIT knows that
-the COMMIT was applied. Register 0x41 (COMMITS) reads the number of COMMITs applied to the
-header's bank since ``rst_n``, modulo 8. The node takes it from the ``clk`` domain through a
-two-flop synchronizer, so a read shows the count of at most two ``ring_clk`` cycles before, and
-it keeps its value through ``ring_rst_n``. The ring FIFO holds four writes.
+the COMMIT was applied, and it reads 0 while a reset holds the ring FIFO. Register 0x41 (COMMITS)
+reads the number of COMMITs applied to the header's bank since ``rst_n``, modulo 8. The node
+takes it from the ``clk`` domain through a two-flop synchronizer, so a read shows the count of at
+most two ``ring_clk`` cycles before, and it keeps its value through ``ring_rst_n``. A read across
+``rst_n`` returns the count before the reset or 0, and after a read of 0 no read returns the
+count before the reset. The ring FIFO holds four writes.
 
 Registers
 ---------

@@ -240,7 +240,7 @@ Clocks, resets and test
 ``clk`` runs at 909 ps and ``ring_clk`` at 4 ns, asynchronous to each other. The crossings are
 the ring FIFO (Gray pointers into each side's synchronizers, data words read only once the
 synchronized pointer shows them), the Gray-coded COMMIT counts that the ring side reads as
-COMMITS, and the resets.
+COMMITS, with the bit that hides them while ``rst_n`` clears them, and the resets.
 
 Every functional flop is a scan flop with a synchronous reset. ASAP7 has no scan flop with an
 asynchronous reset, so each reset pin drives a two-flop synchronizer of its own domain behind
@@ -271,6 +271,14 @@ banks therefore count their applied COMMITs, three bits each, and the ring side 
 through a Gray-coded synchronizer that ``ring_rst_n`` does not clear (register COMMITS). At most
 four acknowledged COMMITs can be lost, so the command processor finds the last applied one from
 the counts and resends every write after it, and each draw's COMMIT is applied exactly once.
+Between resets each count moves one bit of its Gray code per step, but ``rst_n`` takes it to 0
+in one step that can move two or three bits, and a ``ring_clk`` edge between their arrivals
+would read a count that the bank never had. A bit beside the counts therefore makes the node
+read 0 from the ``clk`` edge at which the reset is first seen, the counts are cleared two edges
+later, and the bit falls two edges after the last clear. Each crossing path is bounded to one
+``clk`` period, so the bit's rise reaches the synchronizer ahead of the clear and its fall after
+it. The read pointer's clear can likewise reach the write side's synchronizer before the write
+side's own reset, and FIFO_LEVEL reads 0 while the write side is in reset.
 
 Full scan uses eight chains of about equal length. The ``ring_clk`` flops sit at the end of chain
 7 behind a lockup latch. In ``shift`` both clocks run at 10 ns with the same phase, ``scan_en``
