@@ -33,8 +33,9 @@ proc distance {a b} {
 }
 
 # next chain elements on a net
-# Repair may have put buffers on a link, so the search goes through them. Each is noted, to be
-# removed once the links are made again and it drives nothing.
+# Repair may have put buffers or inverters on a link, clock inverters among them, so the search
+# goes through them. Each is noted, to be removed once the links are made again and it drives
+# nothing.
 proc chain_loads {net} {
     set found {}
     set pending [list $net]
@@ -55,7 +56,7 @@ proc chain_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {[is_element $inst] && $iterm eq [element_input $inst]} {
                 lappend found [list element $inst $net]
-            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] && $pin eq "A"} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]] && $pin eq "A"} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend pending $output
@@ -80,7 +81,7 @@ proc port_feed {net port} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} continue
         set output [[$inst findITerm Y] getNet]
         if {$output eq "NULL"} continue
         foreach stage [chain_loads $output] {
@@ -104,7 +105,7 @@ proc port_only {net port} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             return 0
         }
         set output [[$inst findITerm Y] getNet]

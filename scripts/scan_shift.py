@@ -55,7 +55,7 @@ def trace_elements(netlist, chains, scan_masters, lockup):
             return "latch"
         if master.startswith(("BUF", "HB")):
             return "buffer"
-        if master.startswith("INV"):
+        if master.startswith(("INV", "CKINV")):
             return "inverter"
         return None
 
