@@ -86,10 +86,10 @@ set sync_first_stage {\.first(\\?[\[$]|$)}
 set scan_enable_fanout 24
 set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_band 10.8
-# Longest chain, which the tree order may not exceed: the ring_clk chain, with all 1,463 ring_clk
-# flops and one clk flop (release 1.3's 1,449, and 15 flops of the COMMIT counts' synchronizer and
-# the FIFO reset's hand-shake)
-set scan_chain_limit 1464
+# Longest chain, which the tree order may not exceed: the ring_clk chain, with all 1,465 ring_clk
+# flops and one clk flop (release 1.3's 1,449, 15 flops of the COMMIT counts' synchronizer and the
+# FIFO reset's hand-shake, and 2 of the synchronizer's bit that hides the counts around rst_n)
+set scan_chain_limit 1466
 # Farthest first or last flop of a chain from its scan port, in um. Each chain takes its part of
 # the tree order, and the stitch starts it at the leaf nearest scan_in and ends it at the leaf
 # nearest scan_out. Release 1.3's location order reached 241.6 um, and the tree order of the first
