@@ -63,8 +63,12 @@ set place_density 0.70
 # 0.75 when the clock stage began to add all its hold cells on the trial route: with the mends of
 # the ring resets and the tile handover, one or two M2 or M4 edges beside the M5 strap pairs at
 # x = 122.5 and 133.3 um ended a track over at the route stage, for three placements and for M2
-# held back by 0.40 as well as 0.45.
-set place_routability_target 0.75
+# held back by 0.40 as well as 0.45. It came down to 0.70 when the netlist of the COMMIT counts'
+# hiding bit left one M2 edge beside the strap pair at x = 144.1 um a track over the held-back
+# capacity (with free tracks, GRT-9010): at 0.70 the first routes' overflow halved and the global
+# route ended with none, where M2 held back by 0.40 instead also cleared it but kept the denser
+# placement.
+set place_routability_target 0.70
 
 # spare cells
 # One group is the cells that a short cone of logic needs, with a delay cell for hold and a tie
