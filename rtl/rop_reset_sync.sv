@@ -16,7 +16,12 @@ module rop_reset_sync (
     second <= first;
   end
 
-  // scan bypass
-  assign rst = scan_mode ? ~rst_n : second;
+  // Scan bypass. The pin is gated by scan_mode alone before it meets the chain's flop, and
+  // synthesis keeps this gate's net, so that in functional mode the pin reaches no logic but the
+  // chain's first flop.
+  logic bypass;
+
+  assign bypass = scan_mode & ~rst_n;
+  assign rst = bypass | (~scan_mode & second);
 
 endmodule

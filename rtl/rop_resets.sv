@@ -77,7 +77,12 @@ module rop_resets (
     fifo_hold <= fifo_request | (fifo_hold & ~ring_edges_done);
   end
 
-  assign fifo_rd_rst = scan_mode ? ~fifo_rst_n : (fifo_request | fifo_hold);
+  // Scan bypass of both FIFO sides, the pins gated by scan_mode alone, in a net that synthesis
+  // keeps, as in rop_reset_sync
+  logic fifo_bypass;
+
+  assign fifo_bypass = scan_mode & ~fifo_rst_n;
+  assign fifo_rd_rst = fifo_bypass | (~scan_mode & (fifo_request | fifo_hold));
 
   // FIFO reset, ring_clk side: its own pin synchronizer, and the clk side's hold
   logic fifo_pin_rst;
@@ -97,7 +102,7 @@ module rop_resets (
     .q(fifo_held)
   );
 
-  assign fifo_wr_rst = scan_mode ? ~fifo_rst_n : (fifo_pin_rst | fifo_held);
+  assign fifo_wr_rst = fifo_bypass | (~scan_mode & (fifo_pin_rst | fifo_held));
 
   // The pin reset gives ring_beat a known value from the first reset on
   always_ff @(posedge ring_clk) begin
