@@ -80,6 +80,18 @@ foreach name {pipe_ren rd_needs_tile rd_tile_wait} {
 set_dont_touch $kept_nets
 puts "kept nets at the unit ports: [llength $kept_nets], broadcast nets left free: $broadcast"
 
+# The reset pins' scan bypass gates keep their nets, so that in functional mode each pin reaches
+# no logic but its synchronizers' first flops, whatever form the bypass muxes take.
+# The FIFO synchronizers' gates read the same pins as the FIFO's own and may come as one net.
+set bypass_nets [get_nets {u_resets.u_*.bypass u_resets.fifo_bypass}]
+puts "reset bypass nets: [lmap net $bypass_nets {get_full_name $net}]"
+foreach name {u_resets.u_core.bypass u_resets.u_ring.bypass} {
+    if {[llength [get_nets -quiet $name]] != 1} {
+        error "the reset bypass net $name was not found"
+    }
+}
+set_dont_touch $bypass_nets
+
 synthesize -stages $out/stages
 
 # reports
