@@ -96,11 +96,6 @@ set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from $reset_ports
 # The synchronizer takes the pin whenever it changes, so there is no hold requirement.
 set_false_path -hold -from $reset_ports
-# With scan_mode at 0 the reset pins reach no output but through their synchronizers' flops,
-# since the bypass muxes then pass the flops (make check-reset-paths proves it on the RTL).
-# Synthesis may build a bypass mux with a consensus term, which holds the pin's path through it
-# open to the case analysis above although the mux's function does not depend on the pin.
-set_false_path -from $reset_ports -to [all_outputs]
 
 # Ring-to-core FIFO. The Gray pointers cross into two-flop synchronizers, and the entries are
 # read only after the write pointer has passed its synchronizer. Each crossing is bounded to one

@@ -3,7 +3,7 @@
 include tools/checks_tools.mk
 include scripts/hold_cells.mk
 
-.PHONY: checks check-scan check-scan-place check-chains check-chains-mutants check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-skew check-reset-paths check-gating check-views check-spares check-clock-estimate check-pin-tracks
+.PHONY: checks check-scan check-scan-place check-chains check-chains-mutants check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-skew check-gating check-views check-spares check-clock-estimate check-pin-tracks
 
 CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells.v
@@ -100,10 +100,6 @@ check-lanes2: $(CELL_MODELS)
 	$(PYTHON) scripts/lanes2_bench.py --wrapper tests/lanes2/rop_tb_lanes2.sv --models $(CELL_MODELS) \
 		--simulator "$(CHECK_RTL_SIM) rop_tb_lanes2" --work $(CHECKS_DIR)/lanes2
 
-# the functional SDC's false path from the reset pins to the outputs, proved on the RTL
-check-reset-paths:
-	$(PYTHON) scripts/reset_paths.py --cells tests/reset_paths/cells.sv --work $(CHECKS_DIR)/reset_paths
-
 # reads across rst_n on the RTL with the COMMIT count crossing's bits skewed within their bound
 check-skew: $(CELL_MODELS)
 	$(PYTHON) scripts/skew_bench.py --wrapper tests/skew/rop_tb_skew.sv --models $(CELL_MODELS) \
@@ -138,7 +134,7 @@ check-gating: $(CELL_MODELS) $(GATING_BASE_DESIGN)
 	$(call gating_check,--idle-reads none --baseline $(CHECKS_DIR)/gating_base/gating.json --work $(CHECKS_DIR)/gating)
 
 # Every check runs, and the target fails if any of them failed.
-CHECKS := check-scan check-chains check-chains-mutants check-hold-cells check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-skew check-reset-paths check-gating check-views check-spares check-clock-estimate check-pin-tracks
+CHECKS := check-scan check-chains check-chains-mutants check-hold-cells check-xcheck check-slvt check-rc check-stage-wns check-lanes2 check-skew check-gating check-views check-spares check-clock-estimate check-pin-tracks
 checks:
 	@failed=""; for check in $(CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks: PASS"
