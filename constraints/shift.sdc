@@ -78,18 +78,38 @@ set_max_delay 8000 -ignore_clock_latency -from $reset_ports -to [all_outputs]
 # The synchronizer takes the pin whenever it changes, so there is no hold requirement.
 set_false_path -hold -from $reset_ports
 
-# The FIFO reset's hold, the ring side's edge bit, and the COMMIT counts with the bit that hides
-# them around their clear, cross between the clocks into two-flop synchronizers, as in
+# The ring FIFO's pointers and entries, the FIFO reset's hold, the ring side's edge bit, and the
+# COMMIT counts with the bit that hides them around their clear, cross between the clocks as in
 # functional mode. The shift never takes their D inputs, since scan_en holds every scan flop on
-# SI, so they keep the functional mode's bound of one clk period
-# and no hold requirement, since a crossing that reaches its synchronizer on a bare wire can read
-# a hold miss at FF when it is timed as a shift path.
+# SI, so they keep the functional mode's bound of one clk period and no hold requirement, since a
+# crossing that reaches its capture flop on a bare wire can read a hold miss at FF when it is
+# timed as a shift path.
+set write_gray [get_cells u_cfg.u_fifo.write_gray*]
+set read_gray [get_cells u_cfg.u_fifo.read_gray*]
+set write_sync [get_cells u_cfg.u_fifo.u_write_sync.first*]
+set read_sync [get_cells u_cfg.u_fifo.u_read_sync.first*]
+set entries [get_cells u_cfg.u_fifo.g_entry*value*]
 set fifo_hold [get_cells u_resets.fifo_hold*]
 set hold_sync [get_cells u_resets.u_hold_sync.first*]
 set ring_beat [get_cells u_resets.ring_beat*]
 set beat_sync [get_cells u_resets.u_beat_sync.first*]
 set commit_gray [get_cells {u_cfg.u_banks.g_state*commits_gray* u_cfg.u_banks.commits_hidden*}]
 set commit_sync [get_cells u_cfg.u_commit_sync.first*]
+
+# Write pointer into the clk side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $write_gray -to $write_sync
+# The shift never takes the write pointer at D.
+set_false_path -hold -from $write_gray -to $write_sync
+
+# Read pointer into the ring side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $read_gray -to $read_sync
+# The shift never takes the read pointer at D.
+set_false_path -hold -from $read_gray -to $read_sync
+
+# FIFO entries into the clk side, one clk period.
+set_max_delay 909 -ignore_clock_latency -from $entries -to [get_clocks clk]
+# The shift never takes the entries at D.
+set_false_path -hold -from $entries -to [get_clocks clk]
 
 # Hold into the ring side, one clk period.
 set_max_delay 909 -ignore_clock_latency -from $fifo_hold -to $hold_sync
