@@ -463,3 +463,28 @@ decided something.
        ``rst_ring``; 2,672 hold cells, 32 on scan inputs; check-hold-cells (data inputs, other
        logic), check-rc (6 misses) and check-views (one SDC slack item) fail (*r40: release run
        1.5*)
+   * - r41
+     - fbd498c
+     - release
+     - +35.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - attempts of release 1.6 from 0afa539 on: chain trace through clock inverters, chain limit
+       1,466, reset bypass gates kept by synthesis, routability aim 0.70, shift hold off the FIFO's
+       crossings; on fbd498c SIGNOFF PASS with --record and --release, with two mutant survivors;
+       not recorded (*r42: release run 1.6*)
+   * - r42
+     - 4b32048
+     - release
+     - +35.9
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - release 1.6 recorded: SIGNOFF PASS for ``rop`` with --record and --release; COMMITS hidden
+       around their clear, FIFO_LEVEL 0 in the write side's reset, 512 reads across ``rst_n`` pass
+       in ``rst_core`` and in each skew run; 2,537 hold cells, 29 on scan inputs; check-hold-cells
+       (data inputs), check-rc (6 misses) and check-chains (chain 4's port reach) fail (*r42:
+       release run 1.6*)

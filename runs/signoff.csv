@@ -8,19 +8,19 @@ rop,bench_quad_rate_pct,99.76
 rop,bench_quad_rate_whole_pct,86.25
 rop,bench_rate_window_end_ns,2742
 rop,bench_rate_window_start_ns,45
-rop,cell_area_um2,8416.09
+rop,cell_area_um2,8418.93
 rop,core_area_um2,21947
 rop,die_area_um2,23272
-rop,excepted_endpoints,8716
-rop,exceptions,30
-rop,hold_slack_ns,0.005891
+rop,excepted_endpoints,10186
+rop,exceptions,36
+rop,hold_slack_ns,0.003857
 rop,max_delays_ns,14.509
 rop,period_ns,0.909
-rop,power_mw,103.233
-rop,setup_slack_ns,0.035671
-rop,synth_cells,47231
-rop,timed_endpoints,62216
-rop,wire_length_um,448368
+rop,power_mw,103.599
+rop,setup_slack_ns,0.035896
+rop,synth_cells,47551
+rop,timed_endpoints,62250
+rop,wire_length_um,459070
 rop_eco,bench_cycles,3589
 rop_eco,bench_one_layer_raster_rate_pct,95.48
 rop_eco,bench_one_layer_raster_whole_rate_pct,80.28
