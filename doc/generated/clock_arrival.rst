@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -8,10 +8,10 @@
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 270.3
-     - 202.0
-     - 163.6
+     - 285.0
+     - 212.7
+     - 171.6
    * - ``ring_clk``
-     - 261.6
-     - 194.7
-     - 155.9
+     - 275.1
+     - 204.0
+     - 162.9

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -12,31 +12,31 @@
      - Macro lead (ps)
    * - ``clk``
      - SS
-     - 263.6
-     - 18.4 (9,830 registers)
-     - 17.4 (9,830 registers)
-     - 151.4 to 169.8
-     - 102.7
+     - 278.0
+     - 13.6 (9,834 registers)
+     - 12.2 (9,834 registers)
+     - 151.5 to 169.7
+     - 117.0
    * - ``clk``
      - FF
-     - 156.2
-     - 19.2 (9,830 registers)
-     - 18.3 (9,830 registers)
-     - 89.8 to 106.9
-     - 57.4
+     - 163.9
+     - 10.7 (9,834 registers)
+     - 8.1 (9,834 registers)
+     - 89.9 to 106.8
+     - 65.0
    * - ``ring_clk``
      - SS
-     - 258.6
+     - 273.4
      - not measured
      - not measured
      -
      -
    * - ``ring_clk``
      - FF
-     - 151.7
+     - 159.4
      - not measured
      - not measured
      -
      -
 
-The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.2 to 34.5 ps at TT over the 32 macro clock pins.
+The register tree has 1 delay stage between the clock port and its root, and ``ring_clk`` has 5. Each macro clock pin is driven by its own clock gate, and the slew there is 33.2 to 34.2 ps at TT over the 32 macro clock pins.

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +23,13 @@
    * - rtl
      - outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 3 more
    * - rtl
-     - not a full proof: 823 of 36553 compare points rest on 20000 random cycles (u_back.g_lane[0].u_lane.b2_product_high[16], u_back.g_lane[0].u_lane.b2_product_high[17], u_back.g_lane[0].u_lane.b2_product_high[18] and 820 more)
+     - not a full proof: 823 of 36571 compare points rest on 20000 random cycles (u_back.g_lane[0].u_lane.b2_product_high[16], u_back.g_lane[0].u_lane.b2_product_high[17], u_back.g_lane[0].u_lane.b2_product_high[18] and 820 more)
    * - drc
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - drc
      - the deck ran on 50 of the die's 247 windows; --seed draws others
    * - drc
-     - 54939 markers lie in 15 rules that stock blocks break too, and are not judged
+     - 54400 markers lie in 15 rules that stock blocks break too, and are not judged
    * - lvs
      - black boxes with no layout, taken as their LEF pins: fakeregfile_128x64
    * - lvs

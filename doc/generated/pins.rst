@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -14,49 +14,49 @@
      - west
      - M4, M6
      - 352
-     - 0.78 to 92.43
-   * - ``stat_retire``
-     - output
-     - west
-     - M4
-     - 1
-     - 80.84
-   * - ``quad_valid``
-     - input
-     - west
-     - M6
-     - 1
-     - 81.42
+     - 0.78 to 91.12
    * - ``stat_stall_hazard``
      - output
      - west
-     - M4
+     - M6
      - 1
-     - 81.52
-   * - ``quad_ready``
-     - output
-     - west
-     - M4
-     - 1
-     - 81.61
+     - 79.76
    * - ``stat_stall_tile``
      - output
      - west
      - M4
      - 1
-     - 81.80
-   * - ``stat_idle``
-     - output
+     - 80.27
+   * - ``quad_valid``
+     - input
      - west
      - M4
      - 1
-     - 83.05
-   * - ``stat_flush_done``
+     - 81.04
+   * - ``quad_ready``
      - output
      - west
      - M6
      - 1
-     - 86.93
+     - 81.04
+   * - ``stat_idle``
+     - output
+     - west
+     - M6
+     - 1
+     - 82.70
+   * - ``stat_retire``
+     - output
+     - west
+     - M6
+     - 1
+     - 85.90
+   * - ``stat_flush_done``
+     - output
+     - west
+     - M4
+     - 1
+     - 86.12
    * - ``scan_in``
      - input
      - north
@@ -68,55 +68,55 @@
      - north
      - M5, M7
      - 32
-     - 52.04 to 60.82
+     - 48.27 to 63.47
    * - ``ring_out_data``
      - output
      - north
      - M5, M7
      - 32
-     - 54.16 to 62.10
+     - 50.06 to 65.48
    * - ``ring_clk``
      - input
      - north
      - M5
      - 1
-     - 54.35
-   * - ``ring_out_valid``
-     - output
-     - north
-     - M7
-     - 1
-     - 57.10
+     - 53.77
    * - ``ring_in_valid``
      - input
      - north
-     - M5
+     - M7
      - 1
-     - 57.32
-   * - ``ring_rst_n``
-     - input
-     - north
-     - M5
-     - 1
-     - 64.33
-   * - ``rst_n``
-     - input
-     - north
-     - M5
-     - 1
-     - 64.43
+     - 62.48
    * - ``scan_en``
      - input
      - north
      - M5
      - 1
-     - 66.16
+     - 64.24
+   * - ``ring_out_valid``
+     - output
+     - north
+     - M7
+     - 1
+     - 65.17
+   * - ``ring_rst_n``
+     - input
+     - north
+     - M7
+     - 1
+     - 65.42
+   * - ``rst_n``
+     - input
+     - north
+     - M7
+     - 1
+     - 65.55
    * - ``scan_out``
      - output
      - north
      - M5, M7
      - 8
-     - 67.34 to 68.24
+     - 67.40 to 68.24
    * - ``clk``
      - input
      - north
@@ -129,54 +129,54 @@
      - M7
      - 1
      - 68.37
-   * - ``l2_rsp_data``
-     - input
-     - east
-     - M4, M6
-     - 256
-     - 40.85 to 88.34
    * - ``l2_req_data``
      - output
      - east
      - M4, M6
      - 256
-     - 44.65 to 72.49
-   * - ``l2_req_valid``
-     - output
-     - east
-     - M6
-     - 1
-     - 84.62
-   * - ``l2_req_addr``
-     - output
+     - 41.36 to 75.56
+   * - ``l2_rsp_data``
+     - input
      - east
      - M4, M6
-     - 27
-     - 84.68 to 88.21
-   * - ``l2_req_load``
-     - output
-     - east
-     - M4
-     - 1
-     - 84.88
+     - 256
+     - 43.02 to 88.04
    * - ``l2_rsp_credit``
      - output
      - east
      - M4
      - 1
-     - 85.26
+     - 83.24
+   * - ``l2_req_addr``
+     - output
+     - east
+     - M4, M6
+     - 27
+     - 83.92 to 88.43
+   * - ``l2_req_valid``
+     - output
+     - east
+     - M4
+     - 1
+     - 84.30
+   * - ``l2_req_load``
+     - output
+     - east
+     - M4
+     - 1
+     - 84.49
    * - ``l2_rsp_valid``
      - input
      - east
      - M4
      - 1
-     - 86.99
+     - 85.26
    * - ``l2_req_credit``
      - input
      - east
      - M4
      - 1
-     - 88.43
+     - 87.18
    * - ``VDD``
      - inout
      - over the die

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -24,64 +24,64 @@
      - no wire
      - yes
    * - M2
-     - 62,216
-     - 1,807.8
-     - 1,786.2
-     - +1.2
+     - 63,616
+     - 1,859.8
+     - 1,832.5
+     - +1.5
      - yes
-     - 13,600.1
-     - 13,437.5
-     - +1.2
+     - 13,916.4
+     - 13,521.2
+     - +2.9
      - yes
    * - M3
-     - 96,638
-     - 3,216.6
-     - 2,968.7
-     - +8.4
+     - 98,404
+     - 3,286.4
+     - 3,019.0
+     - +8.9
      - **no**
-     - 17,582.2
-     - 15,941.3
-     - +10.3
+     - 17,862.7
+     - 15,756.9
+     - +13.4
      - **no**
    * - M4
-     - 102,038
-     - 1,889.2
-     - 1,823.1
-     - +3.6
+     - 103,903
+     - 1,911.3
+     - 1,855.9
+     - +3.0
      - yes
-     - 18,440.1
-     - 18,493.5
-     - -0.3
+     - 18,574.8
+     - 18,823.4
+     - -1.3
      - yes
    * - M5
-     - 77,288
-     - 1,402.3
-     - 1,465.9
-     - -4.3
+     - 79,600
+     - 1,447.9
+     - 1,509.8
+     - -4.1
      - yes
-     - 14,622.5
-     - 15,457.8
-     - -5.4
+     - 15,014.0
+     - 15,902.5
+     - -5.6
      - **no**
    * - M6
-     - 70,721
-     - 976.7
-     - 831.2
-     - +17.5
+     - 70,926
+     - 987.6
+     - 833.7
+     - +18.5
      - **no**
-     - 13,751.2
-     - 12,252.4
-     - +12.2
+     - 13,735.6
+     - 12,281.3
+     - +11.8
      - **no**
    * - M7
-     - 40,148
-     - 559.1
-     - 495.9
-     - +12.7
+     - 43,303
+     - 599.1
+     - 535.7
+     - +11.8
      - **no**
-     - 7,009.1
-     - 7,227.2
-     - -3.0
+     - 7,445.4
+     - 7,439.5
+     - +0.1
      - yes
 
-Outside 5% in this run: M3 R +8.4%, M3 C +10.3%, M5 C -5.4%, M6 R +17.5%, M6 C +12.2%, M7 R +12.7%.
+Outside 5% in this run: M3 R +8.9%, M3 C +13.4%, M5 C -5.6%, M6 R +18.5%, M6 C +11.8%, M7 R +11.8%.

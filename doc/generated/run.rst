@@ -1,5 +1,5 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
-.. |run| replace:: r40
-.. |commit| replace:: 2493d36
+.. |run| replace:: r42
+.. |commit| replace:: 4b32048
 .. |verdict| replace:: SIGNOFF PASS

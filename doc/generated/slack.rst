@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Hold WNS (ps)
    * - func
      - SS
-     - +35.7
-     - +23.5
+     - +35.9
+     - +24.3
    * - func
      - TT
-     - +154.5
-     - +14.0
+     - +154.7
+     - +12.1
    * - func
      - FF
-     - +203.6
-     - +7.4
+     - +207.4
+     - +3.9
    * - shift
      - SS
-     - +779.2
-     - +26.4
+     - +373.6
+     - +24.3
    * - shift
      - TT
-     - +819.6
-     - +14.0
+     - +544.4
+     - +12.1
    * - shift
      - FF
-     - +842.1
-     - +5.9
+     - +637.0
+     - +3.9

@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,25 +9,25 @@
      - Margin proved
    * - synth
      - 60
-     - -1727.8
+     - -1721.8
      - too much
    * - floorplan
      - 50
-     - -1596.5
+     - -1586.7
      - too much
    * - place
      - 40
-     - +37.4
+     - +28.0
      - enough
    * - cts
      - 25
-     - +4.2
+     - +4.1
      - too much
    * - grt
      - 20
-     - -4.4
+     - -2.8
      - too much
    * - route
      - 0
-     - -0.5
+     - -1.1
      - enough

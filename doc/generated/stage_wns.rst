@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -9,37 +9,37 @@
      - Endpoints
      - WNS - sign-off WNS (ps)
    * - synth
-     - -1692.2
-     - -859512.3
-     - 14,231
-     - -1727.8
+     - -1685.9
+     - -858488.2
+     - 14,237
+     - -1721.8
    * - floorplan
-     - -1560.8
-     - -781578.2
-     - 14,235
-     - -1596.5
+     - -1550.8
+     - -786595.4
+     - 14,244
+     - -1586.7
    * - place
-     - 73.1
+     - 63.9
      - 0.0
-     - 36,830
-     - +37.4
+     - 36,851
+     - +28.0
    * - cts
-     - 39.9
+     - 40.0
      - 0.0
-     - 36,830
-     - +4.2
+     - 36,851
+     - +4.1
    * - grt
-     - 31.3
+     - 33.1
      - 0.0
-     - 36,830
-     - -4.4
+     - 36,851
+     - -2.8
    * - route
-     - 35.2
+     - 34.8
      - 0.0
-     - 36,830
-     - -0.5
+     - 36,851
+     - -1.1
    * - sign-off
-     - 35.7
+     - 35.9
      -
      -
      - 0.0

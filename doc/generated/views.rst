@@ -1,4 +1,4 @@
-.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r40-build/ (run r40, commit 2493d36). Do not edit.
+.. Written by scripts/doc_tables.py from /var/cache/pileus-rop/r42-build/ (run r42, commit 4b32048). Do not edit.
 
 .. list-table::
    :header-rows: 1
@@ -11,75 +11,75 @@
    * - ``rop.gds``
      - none
      - none
-     - 92.27
-     - ``ad7cfdafad8838f5``
+     - 92.39
+     - ``3442f06dc544501c``
    * - ``rop.lef``
      - SS
      - func
      - 0.16
-     - ``85fe11de79dfbbdc``
+     - ``b038e402315ed311``
    * - ``rop.v``
      - SS
      - func
-     - 6.91
-     - ``36a29d2f451014c4``
+     - 6.92
+     - ``fca54f8a8e21da39``
    * - ``rop_SS.lib``
      - SS
      - func
-     - 2.78
-     - ``dbca599b8a5faf50``
+     - 2.79
+     - ``b798f13348fa335d``
    * - ``rop_TT.lib``
      - TT
      - func
      - 2.82
-     - ``e8b7c2e2692127ba``
+     - ``8dfaefbe21ce8e0c``
    * - ``rop_FF.lib``
      - FF
      - func
      - 2.81
-     - ``05bb4a628cc911d0``
+     - ``c95edac31085d5db``
    * - ``rop_SS.spef``
      - SS
      - all
-     - 99.79
-     - ``e6a8ba416395a606``
+     - 100.07
+     - ``35127e9921e38dc7``
    * - ``rop_TT.spef``
      - TT
      - all
-     - 99.79
-     - ``e6a8ba416395a606``
+     - 100.07
+     - ``35127e9921e38dc7``
    * - ``rop_FF.spef``
      - FF
      - all
-     - 99.79
-     - ``e6a8ba416395a606``
+     - 100.07
+     - ``35127e9921e38dc7``
    * - ``rop_func_SS.sdc``
      - SS
      - func
-     - 0.39
-     - ``27952625d79328aa``
+     - 0.40
+     - ``f4c6ecdd981d103f``
    * - ``rop_func_TT.sdc``
      - TT
      - func
      - 0.39
-     - ``79441b4af6a4116f``
+     - ``c1923e9854fd6a1f``
    * - ``rop_func_FF.sdc``
      - FF
      - func
-     - 0.38
-     - ``721787fe7332cfcc``
+     - 0.39
+     - ``0400b6c4afbb7ea3``
    * - ``rop_shift_SS.sdc``
      - SS
      - shift
-     - 0.38
-     - ``49606dc123c6e41b``
+     - 0.41
+     - ``290c9b56c9281196``
    * - ``rop_shift_TT.sdc``
      - TT
      - shift
-     - 0.38
-     - ``db563bdb535b7288``
+     - 0.41
+     - ``83c3a25c86d90b25``
    * - ``rop_shift_FF.sdc``
      - FF
      - shift
-     - 0.37
-     - ``50d8fd11dd1f31eb``
+     - 0.41
+     - ``7bee002bc01065b2``
