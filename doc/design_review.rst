@@ -412,10 +412,10 @@ so the cap stays.
        same netlist agrees with whatever it holds. A stitch that drops the lockup latch before
        the ``ring_clk`` flops passes them all.
      - serious
-     - ``make check-chains`` holds the final netlist to the chain rules (8 chains, at most 1,464
-       flops, ``ring_clk`` flops last behind the latch on the last ``clk`` flop's leaf net, no
-       segment ending on a synchronizer's first stage, each chain on its 1.3 ports) and to the
-       order that the clock stage records. ``make check-scan`` compares what it shifts with that
+     - ``make check-chains`` holds the final netlist to the chain rules (8 chains, none over the
+       ``ring_clk`` chain's flops, ``ring_clk`` flops last behind the latch on the last ``clk``
+       flop's leaf net, no segment ending on a synchronizer's first stage, each chain on its 1.3
+       ports) and to the order that the clock stage records. ``make check-scan`` compares what it shifts with that
        record.
      - ``make check-chains-mutants``: the check fails on a final netlist without the latch and on
        one with two flops swapped. Run r39: the order and every rule but chain 0's port reach
@@ -545,6 +545,55 @@ the fix and what covers it, with the figures of run r40, the release run on comm
        Release 1.4's RTL misses one pair in each run, the mended RTL none; the two-lane check
        runs both as well.
 
+Review of release 1.6
+=====================
+
+Release 1.6 mends one fault of release 1.5 at its ports, a register read across ``rst_n``, and
+the same cause in the ring FIFO, and lays the block out anew from the RTL. The findings give the
+failing case, the fix and what covers it, with the figures of run r42, the release run on
+commit 4b32048. The Gray-coded crossings were read for every event that moves one by more than a
+bit: the COMMIT counts and the FIFO's pointers are moved only by single steps and by their
+resets, and ``ring_beat`` and the FIFO reset's hold are single bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H11
+     - ``rst_n`` cleared each bank's COMMIT count in one ``clk`` edge, which from 2, 4, 5 or 6
+       moves two or three bits of its Gray code at once. The crossing bounds each bit to one
+       ``clk`` period and nothing else, so a ``ring_clk`` edge between the bits' arrivals took a
+       mix, and a COMMITS read returned a count that the bank never had (3 after 2, 7 after 4).
+     - serious
+     - A bit beside the counts makes the node read 0 from the ``clk`` edge at which the reset is
+       first seen. The counts are cleared two edges later, and the bit falls two edges after the
+       last clear; each path is bounded to one ``clk`` period, so the bit's rise reaches the
+       synchronizer a period ahead of the clear and its fall a period after it. ``ring_rst_n``
+       leaves counts, bit and synchronizer alone.
+     - ``make check-skew``: the reads across ``rst_n`` of bench ``rst_core`` with bit 1 of each
+       count 0.45 ns late, or bit 0 0.85 ns and bit 2 0.40 ns, and the hiding bit 0.85 ns late,
+       at ``LANES`` 4 and 2. Release 1.5's RTL reads a count that the bank never had in 11 and 17
+       of the 256 COMMITS cases; the mended RTL in none.
+   * - H12
+     - The FIFO's read side clears its pointer at the third ``clk`` edge after the pin falls,
+       which can reach the write side's synchronizer a ``ring_clk`` cycle before the write side's
+       own reset has cleared its pointer. In that cycle FIFO_LEVEL read the number of writes since
+       the last reset, modulo 8, with the FIFO empty.
+     - moderate
+     - FIFO_LEVEL reads 0 while the write side is in reset, which holds from the cycle in which
+       its synchronizer can show the cleared pointer, since the pin reaches the write side's
+       reset synchronizer within one ``clk`` period and the read side clears its pointer two
+       ``clk`` edges later at the earliest.
+     - Bench ``rst_core``: 256 cases of FIFO_LEVEL read back to back across ``rst_n`` at 64
+       phases, after 2, 4, 5 or 6 writes. Release 1.5's RTL misses 49 (simulator of the sign-off's
+       bench) and 48 in the skew check's runs (project's simulator); the mended RTL none, also with
+       ``LANES = 2``.
+
 Mutants
 =======
 
@@ -594,3 +643,11 @@ and 98.9% of its branches, against 98.8% and 98.2% in r11.
        data word (not kept in the bench) reached a lone header with the node out of reset, and
        the run still passed with this mutant. The sign-off's proof leaves the ring input free,
        so it keeps the mutant as a survivor.
+   * - ``rop_cfg``, ``commit_gray_shown`` with ``commits_hidden_synced`` stuck at 0 (drawn on
+       the release 1.6 RTL)
+     - The node shows the synchronized counts while the hiding bit is up. With every bit of the
+       crossing arriving at once, the counts' clear two ``clk`` edges later still reads as 0, so
+       every read returns the count before the reset or 0.
+     - Not caught by the sign-off's bench, which may not reach inside the design to skew a
+       crossing. ``make check-skew`` catches it: with the mask stuck off, 10 and 22 cases of its
+       two skew patterns read a count that the bank never had.

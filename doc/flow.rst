@@ -118,6 +118,13 @@ hold buffers at the route stage for 11 endpoints that missed the margin by 0.5 p
 with it 13. In run r23 the route stage had inserted 2,783 hold buffers after 5,584 at the clock
 stage, and in runs r24, r26 and r29 it inserted 13 after 6,683 (``cts.log`` and ``route.log``).
 
+The clock and route stages repair hold in functional mode only, and the ECO stage repairs what
+misses in either mode. On the first layout of release 1.6's RTL the ECO stage read hold at FF in
+shift at +1.2 ps on the FIFO's entries into the bank registers, which the sign-off read at
+-6.4 ps (run r41): between ``ring_clk`` and ``clk`` the two tools' clock arrivals differ by about
+7 ps, elsewhere by about 3 ps. The shift SDC now takes the hold requirement off the FIFO's
+pointers and entries, as off the other crossings, since the shift never takes their D inputs.
+
 Spare cells and kept nets
 =========================
 
@@ -135,6 +142,14 @@ left free. These are the broadcast nets of the engine's slot ownership, the writ
 resets, up to 792 pins, and kept unbuffered they put the clock out of reach of synthesis, which
 then relaxes every path. The script stops if ``pipe_ren``, ``rd_needs_tile`` or
 ``rd_tile_wait`` is missing, and it logs the count of kept and free nets.
+
+The reset pins' bypass gates (``u_resets.u_core.bypass``, ``u_resets.u_ring.bypass`` and
+``u_resets.fifo_bypass``, with which the FIFO synchronizers' gates may merge) are kept as well.
+Without them synthesis built the core reset's bypass mux on release 1.6's RTL as a product of
+three sums with a consensus term of the pin and the synchronizer's flop, which ``scan_mode`` at
+0 does not block: the sign-off's crossing check found ``rst_n`` at 837 clock-gate enables, and
+the route stage timed ``rst_n`` into ``l2_rsp_credit`` at -50.7 ps (first runs of r41). With the
+gates kept, each pin meets only its gate with ``scan_mode`` and the synchronizers' first flops.
 
 Spare placement
 ---------------
@@ -276,29 +291,30 @@ The port skew of runs r24, r26 and r29, on the same layout, at each stage:
 
 The clock stage passed its stop by 0.2 ps at SS. With the chains in tree order (release 1.4) the
 same tree read 25.0 ps at SS and stopped the flow, which led to the split of the B2 trunk below.
-In run r40 (commit 2493d36, release 1.5) the port skew is:
+In run r42 (commit 4b32048, release 1.6) the port skew is:
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage, run r40
+   * - Stage, run r42
      - Limit (ps)
      - SS (ps)
      - FF (ps)
      - Port register farthest from the mean
    * - clock stage, trial route
      - 25
-     - 18.4
-     - 19.2
-     - ``u_back.g_lane[3].u_lane.b1_base[9]`` at both corners
+     - 13.6
+     - 10.7
+     - ``u_back.g_lane[3].u_lane.wr_color[8]`` at both corners
    * - route stage, extraction
      - 40
-     - 17.4
-     - 18.3
-     - ``u_back.g_lane[3].u_lane.b1_base[9]`` at both corners
+     - 12.2
+     - 8.1
+     - ``u_tiles.u_ctrl.pend_clear[5]`` at SS, ``u_back.g_lane[3].u_lane.b1_depth[9]`` at FF
 
-On release 1.3's RTL the same flow read 15.1 and 12.0 ps at the clock stage (run r33), and on
-release 1.4's layout 22.4 and 11.2 ps (run r39).
+On release 1.3's RTL the same flow read 15.1 and 12.0 ps at the clock stage (run r33), on
+release 1.4's layout 22.4 and 11.2 ps (run r39), and on release 1.5's 18.4 and 19.2 ps (run
+r40).
 
 Gated trunks
 ------------
@@ -433,31 +449,32 @@ one of them is a B2 register behind the gated trunks (read from the run's arriva
 those runs the clock stage repaired hold on that estimate first, then on the trial route.
 
 Release 1.4 repairs hold at the clock stage once, on the trial route, and splits the B2 trunk.
-In run r40 (``make check-clock-estimate``):
+In run r42 (``make check-clock-estimate``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Estimate, run r40
+   * - Estimate, run r42
      - Mean (ps)
      - Spread (ps)
      - Least to largest (ps)
    * - clock stage, placement
-     - +1.2
-     - 25.9
-     - -17.1 to +8.8
+     - +0.9
+     - 14.0
+     - -6.5 to +7.5
    * - clock stage, trial route
-     - +0.3
-     - 6.6
-     - -3.3 to +3.3
+     - +0.1
+     - 7.8
+     - -3.5 to +4.2
    * - global route (held to 10 ps and 20 ps)
-     - +0.3
-     - 6.5
-     - -3.3 to +3.2
+     - +0.4
+     - 8.4
+     - -3.7 to +4.6
 
 The split narrowed the placement estimate's spread from 32.9 to 16.6 ps on release 1.4's layout
-(run r39), but it is not cured: on release 1.5's it spreads over 25.9 ps and reads registers
-17.1 ps early. No hold repair runs on it. The clock stage's tables and
+(run r39), but it is not cured: on release 1.5's it spread over 25.9 ps and read registers
+17.1 ps early (run r40), and on release 1.6's it spreads over 14.0 ps. No hold repair runs on
+it. The clock stage's tables and
 ``clock_arrivals_cts_placement.csv`` still come from it.
 
 Scan chains in tree order
@@ -480,14 +497,15 @@ The clock stage now stitches the chains again once the tree stands (``flow/scan_
 - The flops of one leaf follow each other, walked from the nearest. The leaves follow a
   depth-first walk of the tree, and under each parent the branch with the later mean arrival
   comes first, so that a move between leaves launches from the later one.
-- The walk is cut into the chains' lengths from the placement stage (1,403 to 1,404 clk flops,
+- The walk is cut into the chains' lengths from the placement stage (1,404 to 1,405 clk flops,
   and one for chain 7).
   Within each chain the leaf nearest ``scan_in`` moves to the front and the leaf nearest
   ``scan_out`` to the end. Chain 7 starts with the clk flop nearest its ``scan_in``, which feeds
-  the lockup latch, and its 1,463 ``ring_clk`` flops follow in their own tree order. The latch is
+  the lockup latch, and its 1,465 ``ring_clk`` flops follow in their own tree order. The latch is
   moved onto that flop's leaf net and placed beside it.
 - No segment ends on a synchronizer's first stage, and buffers that repair had put on the old
-  links are removed once they drive nothing (12 in r40).
+  links are removed once they drive nothing (17 in r42). The search for the old links passes
+  buffers and inverters, clock inverters among them.
 - The old link to each ``scan_out`` is cut only at a buffer that feeds the port alone, through
   buffers and inverters. A repair buffer on the last flop's output may also drive logic, and a
   cut at its input handed that logic to the chain's new last flop: the sign-off's equivalence
@@ -497,15 +515,15 @@ The clock stage now stitches the chains again once the tree stands (``flow/scan_
 - The new order is recorded in ``cts/reports/scan_order.csv``, the port distances in
   ``scan_restitch.txt``, and every link's hold slack before the repair in ``scan_links.csv``.
 
-In run r40, 8 of the 11,286 links were under the 6 ps margin before the repair, all between
-leaves, the worst at +0.1 ps. After every repair 32 hold cells pad scan inputs, 11 of them on
-links from a ``scan_in`` port. The first flop of a chain lies 31.8 to 123.8 um from its
-``scan_in`` pin and the last 10.9 to 66.1 um from its ``scan_out`` pin (``make check-chains``),
+In run r42, 4 of the 11,292 links were under the 6 ps margin before the repair, all between
+leaves, the worst at -0.6 ps. After every repair 29 hold cells pad scan inputs, 13 of them on
+links from a ``scan_in`` port. The first flop of a chain lies 32.1 to 180.3 um from its
+``scan_in`` pin and the last 8.8 to 115.0 um from its ``scan_out`` pin (``make check-chains``),
 against 55.0 to 241.6 um and 45.1 to 177.2 um in release 1.3. ``make check-chains`` holds them to
 150 um. Each chain takes a stretch of the tree order, and the ports sit together in the
 north-west, so chains whose stretch lies far from them start far from them: on release 1.4's
-layout the first flop of chain 0, whose stretch lay in the response FIFO, was 182.4 um from
-``scan_in[0]`` (run r39).
+layout the first flop of chain 0 was 182.4 um from ``scan_in[0]`` (run r39), and on release
+1.6's the first flop of chain 4 is 180.3 um from ``scan_in[4]`` (listed).
 
 ``make check-chains`` holds both final netlists to these rules and to the record, and
 ``make check-chains-mutants`` shows it failing on a netlist without the lockup latch and on one
@@ -520,47 +538,47 @@ clock stage), ``hold_clock_trial_*``, ``hold_route_setup_*`` and ``hold_route_*`
 hold-cells`` counts and classifies the hold cells of the final netlist by the endpoint that each
 pads, the stage that put it in and, for register endpoints, where the launch and capture clock
 paths part. ``make check-hold-cells`` holds the count to the release 1.4 targets against the
-baseline of release 1.3. In runs r39 and r40:
+baseline of release 1.3. In runs r40 and r42:
 
 .. list-table::
    :header-rows: 1
 
    * - Hold cells
      - Release 1.3 (r32)
-     - Run r39
      - Run r40
+     - Run r42
    * - total
      - 6,696
-     - 2,431
      - 2,672
+     - 2,537
    * - scan inputs
      - 4,717
-     - 28
      - 32
+     - 29
    * - data inputs
      - 1,933
-     - 2,402
      - 2,633
+     - 2,508
    * - inputs of other logic
      - 4
-     - 1
      - 7
+     - 0
    * - several classes at once
      - 42
      - 0
      - 0
    * - by stage
      - 5, 4,543, 2,135, 1, 12 (clock setup, clock placement, clock trial, route setup, route)
-     - 2,431 at the clock stage's trial route, none at the route stage
      - 2,672 at the clock stage's trial route, none at the route stage
+     - 2,537 at the clock stage's trial route, none at the route stage
 
-The data inputs rose. Of their cells 1,723 follow input ports in run r39 and 1,913 in r40,
-against 1,412 in r32.
+The data inputs rose. Of their cells 1,723 follow input ports in run r39, 1,913 in r40 and 1,832
+in r42, against 1,412 in r32.
 In run r33, on release 1.3's RTL, 961 of those padded the response FIFO's entries (579 in r32).
 On the trial route the eight entries of a FIFO read one input port a ps or two apart, and the
 repair pads them apart, about four cells to a port, where the repair on the placement estimate
-had put one cell before the fanout. Register launches rose from 516 to 663 in r39 and 683 in
-r40 (715 in r33). In r33,
+had put one cell before the fanout. Register launches rose from 516 to 663 in r39, 683 in r40
+and 650 in r42 (715 in r33). In r33,
 of the 290 that padded WR or ZT registers, 164 were launched by B2 registers, which arrived about
 20 ps earlier than in release 1.3 against the WR registers, and 126 by M1 registers. A trial that put one hold cell after each such
 input before the repair (601 cells) brought the clock stage's count to 1,828, but the route

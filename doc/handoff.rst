@@ -313,8 +313,8 @@ The open items of the run's commit, each with its figure and reason (``signoff/p
 
 .. include:: generated/pending.rst
 
-The list above is that of commit 2493d36, as the run read it. The commit that records run r40
-brought ``signoff/pending`` up to date with r40's figures, and it holds the rows as they stand.
+The list above is that of commit 4b32048, as the run read it. The commit that records run r42
+brought ``signoff/pending`` up to date with r42's figures, and it holds the rows as they stand.
 
 What the sign-off left out or estimated in the checks that bear on the views:
 
@@ -333,16 +333,16 @@ These are known as well:
   routed layout (``make ir-early IR_SHIFT="X Y"`` moves the field on the placed design).
 - The hand-off asks for both flow-correlation targets: every layer's global-route R and C within
   5% of extraction, and no endpoint that met its margin at global route failing at sign-off. The
-  first is met only when the R/C table above shows no miss. In run r40 it misses 6 of 14
+  first is met only when the R/C table above shows no miss. In run r42 it misses 6 of 14
   figures, and a factor below 1, which five of them would need, is barred.
 - The check of these views against the final database (``make check-views``)
   compares every port group of each corner's model against the flat block within 5 ps, and each
   mode's SDC at each corner against the sign-off's WNS within 2 ps. In runs r29 and r39 the
   models pass every port group and all 24 SDC slack items lie within 2 ps, where r24's single
-  SDC for all corners missed 2 by 0.3 ps. In run r40 the models pass every port group, and the
-  functional SDC's hold WNS at SS lies 2.23 ps below the sign-off's, since its input budgets
-  count from another register near the mean clock arrival (``signoff/pending``,
-  ``views_sdc_hold``); the other 23 items lie within 2 ps.
+  SDC for all corners missed 2 by 0.3 ps. In run r40 the functional SDC's hold WNS at SS lay
+  2.23 ps below the sign-off's, since its input budgets counted from another register near the
+  mean clock arrival. In run r42 the models pass every port group and all 24 SDC slack items lie
+  within 2 ps.
 
   - The check compares the worst port of each group only. On the views rebuilt from r23's ECO
     layout, ``scan_in[0]`` was 6.7 ps off while the group showed 5.4 ps.

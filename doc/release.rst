@@ -1,13 +1,139 @@
 =======================
-pileus-ROP release 1.5
+pileus-ROP release 1.6
 =======================
+
+Release 1.6 mends one fault that release 1.5 shows at its ports, a COMMITS read across
+``rst_n``, and the same cause in FIFO_LEVEL, and lays the block out anew from the RTL. It was
+signed off in run r42: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit
+4b32048 into an empty build folder, followed by ``signoff run --release`` for ``signoff/rop.toml``
+on the same build. Releases are named here by their commits: 1.6 is 4b32048, 1.5 is 2493d36, 1.4
+is c8d463c, 1.3 is 7704903, 1.2 is 8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
+
+Verdict
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``rop``
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - SIGNOFF PASS, 28 checks passed
+   * - ``signoff run --release`` on the same build
+     - SIGNOFF PASS, 29 checks passed
+
+The project's own checks (``make checks``) ran once in the same target. Three fail, so the
+``make signoff`` target exits with an error after the sign-off passed: ``check-rc`` (6 of 14 R/C
+figures outside 5%), ``check-hold-cells`` (2,508 hold cells on data inputs against release 1.3's
+1,933) and ``check-chains`` (chain 4 starts 180.3 um from ``scan_in[4]``, against 150 um). The
+other twelve pass: scan shift with the 32 register-file clock pins, the chain check's two
+mutants, the four-state reset check, the SLVT share, stage WNS, the two-lane bench with its reset
+runs, the skew check, the register-file clock gating against release 1.1's read rule, the
+hand-off views, the spare reach, the clock estimate and the pins on tracks.
+
+Changes since release 1.5
+-------------------------
+
+- RTL: a bit beside the COMMIT counts makes the node read 0 from the ``clk`` edge at which
+  ``rst_n``'s reset is first seen; the counts are cleared two edges later and the bit falls two
+  edges after the last clear, all through the counts' synchronizer (``rop_cfg_banks``,
+  ``rop_cfg``). FIFO_LEVEL reads 0 while the FIFO's write side is in reset (``rop_cfg_fifo``).
+  The reset bypass is written as a gate of the pin by ``scan_mode`` in a net of its own
+  (``rop_reset_sync``, ``rop_resets``), with the same function.
+- Interface and plan: a COMMITS read across ``rst_n`` returns the count before the reset or 0,
+  FIFO_LEVEL reads 0 while a reset holds the ring FIFO, and the node takes writes again at the
+  latest from the tenth ``ring_clk`` edge after the last rise of either pin.
+- Testbench: ``rst_core`` ends with 512 cases of reads across ``rst_n``, COMMITS of bank 1 or
+  FIFO_LEVEL back to back after 2, 4, 5 or 6 COMMITs, with a four-clock pulse at 64 phases 0.25 ns
+  apart; ``reset_reads`` runs them alone. The ring run adds a ring reset in test mode.
+- Checks: ``make check-skew`` runs ``reset_reads`` with bits of the COMMIT count crossing late
+  within their bound (bit 1 0.45 ns, or bit 0 0.85 ns and bit 2 0.40 ns, with the hiding bit
+  0.85 ns), at ``LANES`` 4 and 2; CI runs it too.
+- Constraints and sign-off configuration: the hiding bit joins the counts' bound in both SDCs and
+  the counts' crossing entry, whose reason now covers the clear. The shift SDC gives the FIFO's
+  pointers and entries the functional bound with no hold requirement, like the other crossings.
+- Flow: synthesis keeps the reset bypass gates' nets; the scan chains are traced through clock
+  inverters; the chain limit is 1,466, the ``ring_clk`` chain's new length; the routability aim
+  is 0.70.
+
+Faults found on release 1.5's RTL
+---------------------------------
+
+With the release 1.6 testbench, release 1.5's RTL misses 49 of the 512 reads across ``rst_n`` in
+``rst_core`` (the sign-off's simulator): each is a FIFO_LEVEL read in the cycle after the write
+side's reset began, returning the number of writes since the last reset (2 to 6) with the FIFO
+empty. In the skew check (project's simulator) it misses 59 cases with bit 1 late and 65 with
+bit 0 late, at both lane counts: 48 FIFO_LEVEL cases each, and 11 and 17 COMMITS reads of a count
+that the bank never had, such as 3 after 2 and 7 after 4. Release 1.6's RTL passes every case.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (r40)
+     - Release 1.6 (r42)
+   * - Setup WNS at SS; hold WNS
+     - +35.7 ps; +5.9 ps at FF
+     - +35.9 ps; +3.9 ps at FF
+   * - Power on the workload at TT: block; register files; clock network
+     - 103.23; 71.13; 5.82 mW
+     - 103.60; 71.14; 6.22 mW
+   * - Standard-cell area; placed cells
+     - 8,416.1 um2; 52,735
+     - 8,418.9 um2; 52,671
+   * - Hold cells in the final netlist; on scan inputs
+     - 2,672; 32
+     - 2,537; 29
+   * - Port skew of ``clk`` at the clock stage, SS; at sign-off, worst corner
+     - 18.4 ps; 20.4 ps
+     - 13.6 ps; 11.2 ps
+   * - Static IR drop
+     - 1.15%
+     - 1.16%
+   * - Sustained rate, two layers; one layer
+     - 99.76%; 95.43%
+     - 99.76%; 95.43%
+   * - Global-route R/C figures outside 5%
+     - 6 of 14
+     - 6 of 14
+
+Missed targets and open items
+-----------------------------
+
+- Project checks: ``check-hold-cells``, ``check-rc`` and ``check-chains`` fail
+  (``project_checks_1_4``).
+- 2,508 hold cells pad data inputs, against release 1.3's 1,933 (``hold_cells_classes``).
+- Chain 4 starts 180.3 um from ``scan_in[4]``, against the chain rules' 150 um
+  (``scan_port_reach``).
+- Standard-cell area is 8,418.9 um2, over release 1.4's target of 8,400 um2 (``cell_area_1_4``).
+- Block power is 103.60 mW, 0.44 mW over release 1.3's 103.16 mW, and the clock network 6.22 mW,
+  over 5.9 mW, the bounds that release 1.4's plan set (``block_power_1_4``).
+- Global-route R and C miss 5% on 6 of 14 figures (``rc_correlation``).
+
+The functional hand-off SDC's hold at SS, listed in release 1.5 (``views_sdc_hold``), is within
+2 ps of the sign-off on this layout, as are all 24 slack items. The README lists the known
+weaknesses beside them.
+
+Not run
+-------
+
+- ``make model`` on this commit. The protocol models leave out the resets and were not changed.
+- An IR sweep over bump landing phases on the routed layout.
+- The metal-only ECO's flow at this commit: it is outside the build and runs at commit 7704903.
+- A gate-level run of the reads across ``rst_n`` with delays; the sign-off's ``gatesim`` runs
+  every bench run on the synthesized and final netlists without delays.
+- A simulation of metastability in any synchronizer.
+
+Release 1.5
+===========
 
 Release 1.5 mends one fault that release 1.4 shows at its ports, a ``rst_n`` pulse soon after an
 earlier reset of either pin, and lays the block out anew from the RTL. It was signed off in run
 r40: ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2493d36 into an empty
 build folder, followed by ``signoff run --release`` for ``signoff/rop.toml`` on the same build.
-Releases are named here by their commits: 1.5 is 2493d36, 1.4 is c8d463c, 1.3 is 7704903, 1.2 is
-8942081, 1.1 is 6e4574e, 1.0.1 is 918d8d4 and 1.0 is b3c9ea7.
 
 Verdict
 -------
